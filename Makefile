@@ -48,9 +48,11 @@ include scripts/checks.mk
 
 ci: model-check vectors-check verify place early check-floorplan
 
-# the whole flow, the sign-off command, then the project's own checks and the field run
+# the whole flow, the sign-off command, then the project's own checks and the field run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_ARGS ?=
 signoff: views
-	signoff run signoff/tdi.toml -j $(SIGNOFF_JOBS) --out build/signoff/tdi; status=$$?; \
+	signoff run signoff/tdi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tdi; status=$$?; \
 	$(MAKE) -k own-checks bench-field || status=1; \
 	exit $$status
 

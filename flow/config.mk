@@ -81,5 +81,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/grt_layers.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/antenna_repair.tcl
 
+# ECO on the routed database, after the detailed route in its session (flow/eco.tcl): SRAM
+# inputs over 85% of the SRAM's slew limit at the slow corner get a buffer beside them, and
+# the output ports a stronger driver
+export POST_DETAIL_ROUTE_TCL = $(TDI_ROOT)/flow/eco.tcl
+export TDI_ECO_SLEW_SHARE = 0.85
+
 # finishing. plain fill cells only, because the decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

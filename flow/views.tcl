@@ -27,6 +27,10 @@ cd $::env(TDI_ROOT)
 source constraints/tdi_func.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+# the mode's on-chip-variation derate is the integrator's to apply at the top, on the view as
+# on every other cell. write_timing_model would otherwise fold part of it into the arcs: with
+# it, the slow view read the outputs 50 to 68 ps later than the routed block.
+unset_timing_derate
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name tdi_$corner -cell_name tdi $views/tdi_$corner.lib

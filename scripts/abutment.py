@@ -58,8 +58,10 @@ try:
                 raise ValueError(f"{north} or {south} is missing from a view")
         period = FUNC_PERIOD if mode == "func" else SHIFT_PERIOD
         budget = period - SETUP_UNCERTAINTY
-        latest, edge = launch(slow[south], slow[north].capacitance, period, "max")
-        earliest, _ = launch(fast[south], fast[north].capacitance, period, "min")
+        # the abutted net's capacitance: the south pin's own (its net inside the block) and the
+        # north pin it meets, as OpenSTA adds them reading the views
+        latest, edge = launch(slow[south], slow[south].capacitance + slow[north].capacitance, period, "max")
+        earliest, _ = launch(fast[south], fast[south].capacitance + fast[north].capacitance, period, "min")
         setup, hold = slow[north].arc("setup_rising"), fast[north].arc("hold_rising")
         if latest is None or earliest is None or setup is None or hold is None:
             report(False, f"{south} -> {north}: {edge if latest is None else 'a missing arc'} in a view")

@@ -49,7 +49,10 @@ try:
                 if load is None:
                     fail(f"{args.block} gives no load for {name}")
                 offset = period / 2 if arc.kind == "falling_edge" else 0.0
-                compared.append((name, "clock_to_output_max", offset + arc.delay(load, "max")))
+                # the table's index is the net's whole capacitance: the pin's own (its net
+                # inside the block) and the load outside, as OpenSTA adds them reading the view
+                total = load + pin.capacitance
+                compared.append((name, "clock_to_output_max", offset + arc.delay(total, "max")))
             elif arc.kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 figure = "insertion_" + arc.kind.split("_")[0]
                 compared.append((name, figure, arc.tables["cell_rise"].at(0.0)))

@@ -1,0 +1,204 @@
+# ECO on the routed database, run by the flow's detailed route as POST_DETAIL_ROUTE_TCL,
+# in the same session as the route, in two parts.
+#
+# 1. A buffer ahead of every SRAM input whose slew at the slow corner comes near the SRAM's
+# limit. The flow's repair works on estimated parasitics. On run 03's extracted layout, nets
+# from the logic south of deint2 to the SRAMs above it read up to 0.75 ns at the slow corner,
+# where the SRAM's Liberty allows 0.5952 ns on every input pin. This step extracts the routed
+# block as the views do (the kit's extraction rules, capacitance 12% up for the slow corner),
+# picks each SRAM input over TDI_ECO_SLEW_SHARE of that limit, and puts a buffer beside the
+# SRAM pins of its net: the far pins, or all of them when none is far.
+#
+# 2. Every output port driven by a sg13g2_buf_1 gets a sg13g2_buf_4. The Liberty views model
+# each output as its driver's delay at the net's whole capacitance, which reads later than
+# the routed block the weaker the driver is. On run 03's database the slow view read
+# rs_byte_o[7] and bist_dout_o[9] 87 and 97 ps later than the block with sg13g2_buf_1 (the
+# specification allows 50), and 26 and 28 ps later with sg13g2_buf_4. The sg13g2_buf_2
+# drivers of cfg_*_o read within 22 ps and stay: their nets run about 1,100 um down the west
+# half, past the decoder's critical logic, whose routing the ECO should not disturb.
+#
+# Only the new and resized cells are legalised, the changed nets are routed again globally
+# and then in detail. The detailed router keeps its state within the session, so its second
+# run starts from the routed block. A new session cannot do that here: the router fails to
+# read back its own wires where they end on a pin with an explicit extension (DRT-1010, on
+# the port and SRAM pins), and routing every net again from its guides lost 0.40 ns of setup
+# slack on run 03's database. The second run also reroutes neighbours of the changed nets:
+# with the cfg_*_o drivers resized too, a net of the worst decoder path beside those nets
+# grew from 0.134 to 0.151 pF and the worst setup slack fell from +0.12 to -0.36 ns.
+#
+# The routed database before the ECO is kept as 5_2_route_pre_eco.odb; the flow writes the
+# result as 5_2_route.odb. The slews and the slack before and after are in the route's log,
+# on lines that begin with "eco".
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+source $::env(TDI_ROOT)/flow/fastroute.tcl
+source $::env(TDI_ROOT)/flow/grt_layers.tcl
+
+set ::eco_limit 0.5952
+set ::eco_share $::env(TDI_ECO_SLEW_SHARE)
+set ::eco_far_um 100.0
+set ::eco_buffer sg13g2_buf_4
+set ::eco_port_driver sg13g2_buf_4
+set ::eco_weak_drivers {sg13g2_buf_1}
+set ::eco_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+define_process_corner -ext_model_index 0 X
+
+# extraction as for the views: capacitance 12% up for the slow corner and down for the fast
+proc eco_extract { tag } {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $::env(RESULTS_DIR)/5_2_eco_${tag}_$corner.spef
+    extract_parasitics -ext_model_file $::eco_rules
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+}
+
+# SRAM input pins and their slews, the worst over both corners (the slow one)
+proc eco_sram_slews { } {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      lappend result [list [get_full_name $pin] $slew $iterm]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $result]
+}
+
+proc eco_report { tag pins } {
+  set over 0
+  foreach entry $pins {
+    lassign $entry name slew
+    if {$slew > $::eco_limit * $::eco_share} {
+      puts [format "eco %s: %-45s %.4f ns" $tag $name $slew]
+      incr over
+    }
+  }
+  puts "eco $tag: $over SRAM inputs over [format %.4f [expr {$::eco_limit * $::eco_share}]] ns"
+  return $over
+}
+
+proc eco_xy { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+eco_extract before
+set before [eco_sram_slews]
+eco_report before $before
+report_worst_slack -max
+report_worst_slack -min
+
+# the nets to buffer, each with its SRAM pins over the share
+set nets {}
+foreach entry $before {
+  lassign $entry name slew iterm
+  if {$slew <= $::eco_limit * $::eco_share} continue
+  set net [$iterm getNet]
+  if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+}
+
+# every placed cell stays where it is; only the new and resized cells are legalised
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+global_route -start_incremental
+set index 0
+set touched {}
+foreach net $nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq ""} {
+    puts "eco: net [$net getName] has no cell driver, left alone"
+    continue
+  }
+  lassign [eco_xy $driver] dx dy
+  set far {}
+  foreach load $loads {
+    lassign [eco_xy $load] lx ly
+    if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) > $::eco_far_um} { lappend far $load }
+  }
+  if {[llength $far] == 0} { set far $loads }
+  set sx 0
+  set sy 0
+  set names {}
+  foreach load $far {
+    lassign [eco_xy $load] lx ly
+    incr sx $lx
+    incr sy $ly
+    lappend names [[$load getInst] getName]/[[$load getMTerm] getName]
+  }
+  set x [expr {double($sx) / [llength $far] / $dbu}]
+  set y [expr {double($sy) / [llength $far] / $dbu}]
+  set buffer_name eco_slew_$index
+  set net_name eco_slew_net_$index
+  incr index
+  puts [format "eco: %s, driver %s, %d of %d loads to %s at (%.1f, %.1f)" [$net getName] \
+    [[$driver getInst] getName] [llength $far] [llength $loads] $buffer_name $x $y]
+  insert_buffer -net [$net getName] -load_pins $names -buffer_cell $::eco_buffer \
+    -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+  lappend touched [$net getName] $net_name
+}
+
+# the output ports' drivers
+set resized 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $::eco_weak_drivers $master] < 0} continue
+    puts "eco: [$bterm getName] driver [$inst getName] $master to $::eco_port_driver"
+    replace_cell [get_cells [$inst getName]] $::eco_port_driver
+    $inst setPlacementStatus PLACED
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL"} { lappend touched [[$pin getNet] getName] }
+    }
+    incr resized
+  }
+}
+puts "eco: $index buffers added, $resized port drivers resized"
+
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# the flow's own arguments, from its detailed route in this session
+set route_args $::all_args
+detailed_route {*}$route_args
+
+# the stage's diodes are not always enough for a rerouted net
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+
+eco_extract after
+eco_report after [eco_sram_slews]
+report_worst_slack -max
+report_worst_slack -min
