@@ -72,6 +72,12 @@ own. The interface description gives the BIST sequence and latencies.
 Hand-off views
 ==============
 
+In the Liberty models an output pin's capacitance is its net inside the
+block, and the output arcs are indexed by the whole net capacitance, so a
+timer adds the pin's capacitance to the load outside, as OpenSTA does. The
+models carry no on-chip-variation derate; the chip's own derate applies to
+them.
+
 ``make views`` writes the GDS, the LEF abstract, Liberty models at the
 slow, typical and fast corners, the final netlist, SPEF and the SDC of
 both modes under ``build/views``, and the pin-order file

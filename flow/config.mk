@@ -75,10 +75,6 @@ export POST_CTS_TCL = $(TDI_ROOT)/flow/cts_repair.tcl
 export TDI_SDC_FILE = $(TDI_ROOT)/constraints/tdi_flow.sdc
 # 0.05 ns at the tree left -0.011 ns at the fast corner once extracted (SRAM data inputs)
 export HOLD_SLACK_MARGIN = 0.1
-# the routed block's worst paths run through weak buffers on long nets, and a reroute of
-# their neighbours moved the worst setup slack of run 03's database by 0.36 to 0.40 ns, so
-# repair after the tree and at global route keeps 0.2 ns in hand
-export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/grt_layers.tcl

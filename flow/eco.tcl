@@ -9,22 +9,23 @@
 # picks each SRAM input over TDI_ECO_SLEW_SHARE of that limit, and puts a buffer beside the
 # SRAM pins of its net: the far pins, or all of them when none is far.
 #
-# 2. Every output port driven by a sg13g2_buf_1 gets a sg13g2_buf_4. The Liberty views model
+# 2. Every output port driven by a sg13g2_buf_1 gets a sg13g2_buf_4 after it. The Liberty views model
 # each output as its driver's delay at the net's whole capacitance, which reads later than
 # the routed block the weaker the driver is. On run 03's database the slow view read
 # rs_byte_o[7] and bist_dout_o[9] 87 and 97 ps later than the block with sg13g2_buf_1 (the
 # specification allows 50), and 26 and 28 ps later with sg13g2_buf_4. The sg13g2_buf_2
-# drivers of cfg_*_o read within 22 ps and stay: their nets run about 1,100 um down the west
-# half, past the decoder's critical logic, whose routing the ECO should not disturb.
+# drivers of cfg_*_o read within 22 ps and stay.
 #
-# Only the new and resized cells are legalised, the changed nets are routed again globally
+# Only the new cells are legalised, the changed nets are routed again globally
 # and then in detail. The detailed router keeps its state within the session, so its second
 # run starts from the routed block. A new session cannot do that here: the router fails to
 # read back its own wires where they end on a pin with an explicit extension (DRT-1010, on
 # the port and SRAM pins), and routing every net again from its guides lost 0.40 ns of setup
 # slack on run 03's database. The second run also reroutes neighbours of the changed nets:
-# with the cfg_*_o drivers resized too, a net of the worst decoder path beside those nets
-# grew from 0.134 to 0.151 pF and the worst setup slack fell from +0.12 to -0.36 ns.
+# when the port drivers were resized in place, their input nets were routed again, and a
+# net of the worst decoder path beside them grew from 0.134 to 0.166 pF, so the worst setup
+# slack fell from +0.12 to -0.37 ns (run 08). A buffer after each driver leaves those long
+# nets alone.
 #
 # The routed database before the ECO is kept as 5_2_route_pre_eco.odb; the flow writes the
 # result as 5_2_route.odb. The slews and the slack before and after are in the route's log,
@@ -106,7 +107,7 @@ foreach entry $before {
   if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
 }
 
-# every placed cell stays where it is; only the new and resized cells are legalised
+# every placed cell stays where it is; only the new cells are legalised
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -156,25 +157,33 @@ foreach net $nets {
   lappend touched [$net getName] $net_name
 }
 
-# the output ports' drivers
-set resized 0
+# the output ports that a sg13g2_buf_1 drives: a sg13g2_buf_4 after it, beside it. The
+# sg13g2_buf_1 stays where it is, so its input net, which can run 1,100 um from a
+# pass-through flop, keeps its wires.
+set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[lsearch -exact $::eco_weak_drivers $master] < 0} continue
-    puts "eco: [$bterm getName] driver [$inst getName] $master to $::eco_port_driver"
-    replace_cell [get_cells [$inst getName]] $::eco_port_driver
-    $inst setPlacementStatus PLACED
-    foreach pin [$inst getITerms] {
-      if {[$pin getNet] ne "NULL"} { lappend touched [[$pin getNet] getName] }
-    }
-    incr resized
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
   }
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $::eco_weak_drivers $master] < 0} continue
+  lassign [eco_xy $driver] x y
+  set net_before [$net getName]
+  set buffer_name eco_port_$port_buffers
+  set net_name eco_port_net_$port_buffers
+  incr port_buffers
+  puts "eco: [$bterm getName] driver [$inst getName] $master, $::eco_port_driver $buffer_name after it"
+  insert_buffer -net $net_before -buffer_cell $::eco_port_driver \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $buffer_name -net_name $net_name
+  lappend touched $net_before $net_name
 }
-puts "eco: $index buffers added, $resized port drivers resized"
+puts "eco: $index buffers at SRAM inputs, $port_buffers at output ports"
 
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
