@@ -4,8 +4,10 @@ Runs
 
 Each row is one run of the flow. Setup slack is at the slow corner, hold at
 the fast corner. Figures at global placement use ideal clocks, so their
-hold column is left empty. DRC is the router's count. Runs 02 and 04 also
-give the sign-off command's own figures (DRC and LVS clean in both).
+hold column is left empty. DRC is the router's count. Runs 02, 04 and 06
+also give the sign-off command's own figures (DRC and LVS clean in each).
+Figures of runs 07 and 08 come from the ECO's own extraction (the views'
+method) at the end of detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +67,30 @@ give the sign-off command's own figures (DRC and LVS clean in both).
      - 0
      - 21,820
      - 414,962
+   * - 06
+     - clean ``make signoff``
+     - +0.121
+     - 0.000
+     - +0.019
+     - 0
+     - 0
+     - 21,820
+     - 414,962
+   * - 07
+     - ECO trials on run 03
+     - -0.28 to -0.37
+     -
+     - +0.01
+     - 0
+     - 0
+     -
+     -
+   * - 08
+     - clean, ECO (stopped)
+     - -0.37
+     -
+     - +0.01
+     - 0
+     - 0
+     -
+     -

@@ -11,61 +11,65 @@ configuration packet stream and eight scan chains pass from its north edge
 to its south edge at identical offsets, so copies abut and chain. Five
 512x32 SRAMs hold the survivors and the 52-branch byte deinterleaver.
 
-![routed layout of run 03](runs/tdi_layout.png)
+![routed layout of run 06](runs/tdi_layout.png)
 
 ## Targets and results
 
-Figures are from the whole sign-off run on the layout of run 03 (run 04,
-flow of commit df1ed6e, RTL of commit 128ce51), unless a row says
-otherwise. The design is **not signed off**: the sign-off command's verdict
-was SIGNOFF FAIL, with 28 checks passing and `electrical` failing on three
-slew pins, which stand in `signoff/pending`.
+Figures are from run 06: one `make signoff` in a clean clone of commit
+842cec4 (RTL of commit 128ce51), which rebuilt the layout of runs 03 and
+04 exactly, unless a row says otherwise. The design is **not signed off**:
+the sign-off command's verdict was SIGNOFF OPEN, with 28 checks passing and
+`electrical` open on three SRAM input slews, which stand in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV | +0.121 ns | 04 |
-| Hold, fast | 0.05 ns uncertainty | +0.019 ns | 04 |
+| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV | +0.121 ns | 06 |
+| Hold, fast | 0.05 ns uncertainty | +0.019 ns | 06 |
 | Scan shift | 20.0 ns | setup +2.82 ns, hold +0.051 ns | 04 |
-| Clock insertion, slow | at most 2.7 ns | 1.612 to 1.991 ns at every register and macro clock pin | own check, 03 |
-| Flip-flop skew | at most 0.6 ns | 0.379 ns at slow, 0.170 ns at fast | own check, 03 |
-| Port budgets | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes (sdc, slack, clocks pass) | 04 |
-| Abutment of two copies | 8.26 ns | worst 2.2 ns, hold margin positive | own check, 03 views |
-| Slew, capacitance, fanout | Liberty and fanout 8 | 3 macro pins over at slow (pending) | 04 |
+| Clock insertion, slow | at most 2.7 ns | 1.612 to 1.991 ns at every register and macro clock pin | own check, 06 |
+| Flip-flop skew | at most 0.6 ns | 0.379 ns at slow, 0.170 ns at fast | own check, 06 |
+| Port budgets | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes (sdc, slack, clocks pass) | 06 |
+| Abutment of two copies | 8.26 ns | worst 2.6 ns, hold margin at least 0.41 ns | own check, 06 views |
+| Slew, capacitance, fanout | Liberty and fanout 8 | 3 SRAM pins over at slow, worst 0.752 ns against 0.5952 ns (pending) | 06 |
 | Static IR drop | at most 3% per rail | 0.149% (1.79 mV) | 04 |
-| DRC, LVS, antennas | clean | clean | 04 |
-| Outline | 1.5 times as tall as wide, 53% | 971.04 x 1456.56 um, 53.3% at floorplan, 59.7% routed | 01, 04 |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, 03 |
-| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, 03 views |
-| Liberty against layout | within 50 ps | inputs and insertion within 50 ps, 20 output figures off at slow (pending) | own check, 03 views |
-| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | 04 |
-| Function | bit-exact to the model | 10 bench runs, gate-level runs and the field run pass | 04, make bench-field |
-| Cells | 60,000 ceiling | 17,566 synthesized, 21,820 placed | 04 |
+| DRC, LVS, antennas | clean | clean | 06 |
+| Outline | 1.5 times as tall as wide, 53% | 971.04 x 1456.56 um, 53.3% at floorplan, 59.7% routed | 01, 06 |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, 06 |
+| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, 06 views |
+| Liberty against layout | within 50 ps | inputs and insertion within 50 ps; 38 outputs driven by sg13g2_buf_1 read 50 to 68 ps late at slow (pending) | own check, 07 on run 03's views |
+| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | 06 |
+| Function | bit-exact to the model | 10 bench runs, gate-level runs and the field run pass | 06 |
+| Cells | 60,000 ceiling | 17,566 synthesized, 21,820 placed | 06 |
 | Mutants, coverage | 85% and 70%, 90% | 90% and 90%, 99.6% lines and 98.75% branches | 04 |
-| Power on the workload | | 14.8 mW | 04 |
+| Power on the workload | | 14.8 mW | 06 |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the RTL at full size
 (frozen at commit 128ce51), the testbench, the constraints of both modes,
 the flow to GDS with scan, clock tree and power grid, the hand-off views
-(`make views`), and 28 of the sign-off command's 29 applicable checks on
-run 03's layout.
+(`make views`), one `make signoff` from a clean checkout to a verdict
+(run 06), and 28 of the sign-off command's 29 applicable checks on its
+layout.
 
 Open, each with its figure in `signoff/pending`:
 
-- `electrical`: three macro input pins over their 0.595 ns slew limit at
-  the slow corner, on nets that run over the macro column. The fix is an
-  ECO stage on the routed database.
-- `liberty-match` (own check): output clock-to-output in the Liberty views
-  differs from the routed block by up to 0.558 ns.
+- `electrical`: three SRAM input pins over their 0.5952 ns slew limit at
+  the slow corner, on nets that run over the macro column.
+- `liberty-match` (own check): the slow view reads outputs driven by
+  `sg13g2_buf_1` 50 to 68 ps later than the routed block.
 
-Not done: run 03's database was made by running the fixed flow's stages by
-hand, and two instances were renamed in it afterwards (run 04 record). A
-clean `make views` from commit df1ed6e gave the same database figures, and
-part of the sign-off on it gave the same result (run 05), but one
-`make signoff` from a clean checkout has not yet run to a verdict. The own checks ran on run 03's
-layout and views. The field run
-(`make bench-field`) passed on the RTL and has not been run on a netlist.
+Both have a fix in the flow since run 06: the ECO on the routed database
+(`flow/eco.tcl`, run 07) buffers the SRAM inputs whose slew comes near the
+limit and puts a `sg13g2_buf_4` after each `sg13g2_buf_1` output driver.
+Its first form lost 0.37 ns of setup slack by rerouting neighbouring nets
+(run 08). The committed form (commit 1f4b28f) has not yet run to a
+verdict.
+
+The field run (`make bench-field`) passed on the RTL and has not been run
+on a netlist. The bench took 49 s in run 06, over the sign-off command's
+40 s note.
 
 ## Using it
 
