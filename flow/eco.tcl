@@ -27,6 +27,9 @@
 # slack fell from +0.12 to -0.37 ns (run 08). A buffer after each driver leaves those long
 # nets alone.
 #
+# If the second route leaves a setup or hold miss, one round of timing repair on the
+# extracted parasitics follows, with a third route of the changed nets.
+#
 # The routed database before the ECO is kept as 5_2_route_pre_eco.odb; the flow writes the
 # result as 5_2_route.odb. The slews and the slack before and after are in the route's log,
 # on lines that begin with "eco".
@@ -193,21 +196,66 @@ foreach name $touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# the flow's own arguments, from its detailed route in this session
-set route_args $::all_args
-detailed_route {*}$route_args
-
-# the stage's diodes are not always enough for a rerouted net
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -ratio_margin 30
-  detailed_route {*}$route_args
-  incr rounds
+# detailed route of what changed, with the flow's own arguments from its route in this
+# session, antenna repair (the stage's diodes are not always enough for a rerouted net),
+# then extraction and the report
+proc eco_route { tag } {
+  detailed_route {*}$::all_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$::all_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_${tag}_antennas.log
+  if {![design_is_routed]} { error "eco: the design has unrouted nets ($tag)" }
+  eco_extract $tag
+  eco_report $tag [eco_sram_slews]
+  report_worst_slack -max
+  report_worst_slack -min
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
-if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 
-eco_extract after
-eco_report after [eco_sram_slews]
-report_worst_slack -max
-report_worst_slack -min
+eco_route after
+
+# where the second route left a setup or hold miss on the extracted block, one round of
+# timing repair on the extracted parasitics, with only the changed cells legalised and
+# their nets routed again
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  puts [format "eco: setup %.3f ns, hold %.3f ns, so timing is repaired" [expr {$setup_slack * 1e9}] \
+    [expr {$hold_slack * 1e9}]]
+  set masters {}
+  set held {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.02 -skip_pin_swap
+  set changed {}
+  set repaired_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus PLACED
+    lappend changed $name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend repaired_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  puts "eco: timing repair changed [llength $changed] cells"
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  foreach name [lsort -unique $repaired_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
+  eco_route repaired
+}
