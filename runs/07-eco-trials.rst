@@ -72,7 +72,8 @@ nets run up to 1,100 um from the pass-through flops down the west half,
 past that path. Run 08 was stopped after the ECO. Run 09 (commit a1955cc)
 added 0.2 ns of setup margin to the repairs before routing. The committed
 ECO puts a ``sg13g2_buf_4`` after each ``sg13g2_buf_1`` port driver instead,
-so that the long input nets keep their wires (run 10).
+so that the long input nets keep their wires, and repairs timing once on
+the extracted block if its route leaves a miss (run 11).
 
 Liberty match
 =============

@@ -37,4 +37,6 @@ Diagnosis: resizing a port driver in place moves its pins, so its input
 net is routed again too, and the input nets of the ``sg13g2_buf_1``
 drivers run up to 1,100 um from the pass-through flops down the west half,
 past that path. The ECO now adds a ``sg13g2_buf_4`` after each such driver
-and leaves the driver and its input net in place (commit 1f4b28f, run 10).
+and leaves the driver and its input net in place (commit 1f4b28f), and
+since commit 47619f1 it repairs timing once on the extracted block where
+its route leaves a miss (run 11).

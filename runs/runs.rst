@@ -94,3 +94,21 @@ method) at the end of detailed routing.
      - 0
      -
      -
+   * - 09
+     - clean, stopped after route
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - 10
+     - clean, stopped at floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     -
