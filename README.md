@@ -64,8 +64,9 @@ Both have a fix in the flow since run 06: the ECO on the routed database
 (`flow/eco.tcl`, run 07) buffers the SRAM inputs whose slew comes near the
 limit and puts a `sg13g2_buf_4` after each `sg13g2_buf_1` output driver.
 Its first form lost 0.37 ns of setup slack by rerouting neighbouring nets
-(run 08). The committed form (commit 1f4b28f) has not yet run to a
-verdict.
+(run 08). The committed form (commit 47619f1) repairs timing once on the
+extracted block when its route leaves a miss; its clean run (run 11) had
+not reached a verdict when this was written.
 
 The field run (`make bench-field`) passed on the RTL and has not been run
 on a netlist. The bench took 49 s in run 06, over the sign-off command's
