@@ -48,6 +48,6 @@ misses, the slew pins and the Liberty match, are the subject of run 07.
 The worst setup path at slow (+0.1205 ns, from the branch-metric phase
 register ``u_bmu/bm_phase_onehot_o[11]`` through the add-compare-select
 row 11) and the worst hold path at fast (+0.0187 ns, into ``deint2``'s
-data input) are in ``runs/06-worst-paths.txt``, excerpted from the
+memory enable ``A_MEN``) are in ``runs/06-worst-paths.txt``, excerpted from the
 sign-off command's reports. The layout picture ``runs/tdi_layout.png``
 is of run 03's layout, which run 06 rebuilt exactly.
