@@ -549,15 +549,15 @@ south output sits at exactly the x offset of its north input, and the
 pass-through flops and the scan chain ends lie below them in the west
 region. ``clk`` is at mid height on the west edge.
 
-The flow's ECO on the routed database puts a ``sg13g2_buf_4`` after every
-``sg13g2_buf_1`` that drives an output port. The Liberty models
-count an output's delay at the whole capacitance of its net, which reads
-later than the routed block the weaker the driver is, and the models must
-match the block within 50 ps.
-
-An SRAM input allows 0.5952 ns of slew at the slow corner. The same ECO
-puts a buffer beside the SRAM pins of every SRAM input net that reads over
-85% of that on the extracted layout.
+The Liberty models count an output's delay at the whole capacitance of
+its net, which reads later than the routed block the weaker the driver
+is, and the models must match the block within 50 ps. An SRAM input
+allows 0.5952 ns of slew at the slow corner. The flow's ECO on the routed
+database (``flow/eco.tcl``) puts a ``sg13g2_buf_4`` after every
+``sg13g2_buf_1`` that drives an output port and a buffer beside the SRAM
+pins of every SRAM input net that reads over 85% of that limit on the
+extracted layout. It is not yet part of the flow, because its routes left
+minimum-area violations (run 11).
 
 Power grid
 ----------

@@ -81,10 +81,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/grt_layers.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/antenna_repair.tcl
 
-# ECO on the routed database, after the detailed route in its session (flow/eco.tcl): SRAM
-# inputs over 85% of the SRAM's slew limit at the slow corner get a buffer beside them, and
-# the output ports a stronger driver
-export POST_DETAIL_ROUTE_TCL = $(TDI_ROOT)/flow/eco.tcl
+# The ECO on the routed database (flow/eco.tcl) is not run. Set as POST_DETAIL_ROUTE_TCL in
+# run 11 it brought every SRAM input under its slew limit (worst 0.5352 ns at slow) and
+# sign-off read setup +0.344 ns and hold +0.040 ns, but the router's runs in the same session
+# left 18,822 Metal2, 3,080 Metal3 and 734 Metal4 minimum-area violations in the GDS.
 export TDI_ECO_SLEW_SHARE = 0.85
 
 # finishing. plain fill cells only, because the decap cells break M1.b

@@ -1,5 +1,6 @@
-# ECO on the routed database, run by the flow's detailed route as POST_DETAIL_ROUTE_TCL,
-# in the same session as the route, in two parts.
+# ECO on the routed database, to be run by the flow's detailed route as POST_DETAIL_ROUTE_TCL,
+# in the same session as the route, in two parts. It is not run at present: in run 11 the
+# router's runs in the same session left thousands of minimum-area violations (flow/config.mk).
 #
 # 1. A buffer ahead of every SRAM input whose slew at the slow corner comes near the SRAM's
 # limit. The flow's repair works on estimated parasitics. On run 03's extracted layout, nets
@@ -21,11 +22,10 @@
 # run starts from the routed block. A new session cannot do that here: the router fails to
 # read back its own wires where they end on a pin with an explicit extension (DRT-1010, on
 # the port and SRAM pins), and routing every net again from its guides lost 0.40 ns of setup
-# slack on run 03's database. The second run also reroutes neighbours of the changed nets:
-# when the port drivers were resized in place, their input nets were routed again, and a
-# net of the worst decoder path beside them grew from 0.134 to 0.166 pF, so the worst setup
-# slack fell from +0.12 to -0.37 ns (run 08). A buffer after each driver leaves those long
-# nets alone.
+# slack on run 03's database. The second run also changes wires beside the decoder's worst
+# path: a net of it grew from 0.134 to 0.166 pF, and the worst setup slack fell from +0.12
+# to -0.37 ns, both with the port drivers resized in place (run 08) and with a buffer after
+# each (run 11). Hence the round of timing repair below.
 #
 # If the second route leaves a setup or hold miss, one round of timing repair on the
 # extracted parasitics follows, with a third route of the changed nets.

@@ -30,8 +30,7 @@ PLACE_INPUTS = $(FLOW_WORK)/floorplan.stamp flow/config.mk flow/scan_stitch.tcl 
   flow/place_report.tcl
 CTS_INPUTS = $(FLOW_WORK)/place.stamp flow/config.mk flow/cts_detach_sram.tcl flow/cts_repair.tcl \
   constraints/tdi_flow.sdc constraints/tdi_interface.tcl flow/stage_report.tcl
-ROUTE_INPUTS = $(FLOW_WORK)/cts.stamp flow/config.mk flow/grt_layers.tcl flow/antenna_repair.tcl \
-  flow/fastroute.tcl flow/eco.tcl
+ROUTE_INPUTS = $(FLOW_WORK)/cts.stamp flow/config.mk flow/grt_layers.tcl flow/antenna_repair.tcl
 FINAL_INPUTS = $(FLOW_WORK)/route.stamp flow/config.mk flow/stage_report.tcl
 VIEWS_INPUTS = $(FLOW_WORK)/final.stamp flow/views.tcl flow/pin_order.cfg constraints/tdi_func.sdc \
   constraints/tdi_shift.sdc constraints/tdi_interface.tcl
@@ -74,13 +73,11 @@ $(FLOW_WORK)/cts.stamp: $(FLOW_WORK)/place.stamp flow-force
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_2_cts_report \
 	    TDI_STAGE=4_cts TDI_PARASITICS=placement)
 
-# global route with repair and antenna diodes, then detailed route, and the ECO on the routed
-# database in the same session (flow/eco.tcl), which keeps the database before it as
-# 5_2_route_pre_eco.odb
+# global route with repair and antenna diodes, then detailed route. the ECO on the routed
+# database (flow/eco.tcl) is not run: see flow/config.mk
 $(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.stamp flow-force
-	$(call run_stage,$@,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb \
-	  $(FLOW_RESULTS)/5_2_route.odb,\
-	  rm -f $(FLOW_RESULTS)/5_2_route_pre_eco.odb && $(ORFS) do-5_1_grt do-5_2_route)
+	$(call run_stage,$@,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_route.odb,\
+	  $(ORFS) do-5_1_grt do-5_2_route)
 
 # fill cells, extraction and the final report, the GDS
 $(FLOW_WORK)/final.stamp: $(FLOW_WORK)/route.stamp flow-force

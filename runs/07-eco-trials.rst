@@ -69,11 +69,12 @@ the worst setup slack was again -0.37 ns on the same net (0.166 pF), so
 resizing the ``cfg_*_o`` drivers was not the cause. The resized
 ``sg13g2_buf_1`` port drivers had their input nets rerouted too, and those
 nets run up to 1,100 um from the pass-through flops down the west half,
-past that path. Run 08 was stopped after the ECO. Run 09 (commit a1955cc)
+past that path, which was taken for the cause; run 11 showed it was not
+(its record). Run 08 was stopped after the ECO. Run 09 (commit a1955cc)
 added 0.2 ns of setup margin to the repairs before routing. The committed
-ECO puts a ``sg13g2_buf_4`` after each ``sg13g2_buf_1`` port driver instead,
-so that the long input nets keep their wires, and repairs timing once on
-the extracted block if its route leaves a miss (run 11).
+ECO puts a ``sg13g2_buf_4`` after each ``sg13g2_buf_1`` port driver, and
+repairs timing once on the extracted block if its route leaves a miss
+(run 11).
 
 Liberty match
 =============

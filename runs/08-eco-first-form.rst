@@ -33,10 +33,12 @@ by 0.49 ns, on the path of the trial with the ``cfg_*_o`` drivers resized
 The net of ``place7855`` had 0.134 pF before the ECO. The run was stopped
 after the route stage (85 minutes in), since sign-off would fail on setup.
 
-Diagnosis: resizing a port driver in place moves its pins, so its input
-net is routed again too, and the input nets of the ``sg13g2_buf_1``
-drivers run up to 1,100 um from the pass-through flops down the west half,
-past that path. The ECO now adds a ``sg13g2_buf_4`` after each such driver
-and leaves the driver and its input net in place (commit 1f4b28f), and
-since commit 47619f1 it repairs timing once on the extracted block where
-its route leaves a miss (run 11).
+The diagnosis at the time was that resizing a port driver in place moves
+its pins, so its input net is routed again too, and the input nets of the
+``sg13g2_buf_1`` drivers run up to 1,100 um from the pass-through flops
+down the west half, past that path. The ECO was changed to add a
+``sg13g2_buf_4`` after each such driver instead (commit 1f4b28f), and to
+repair timing once on the extracted block where its route leaves a miss
+(commit 47619f1). Run 11 lost the same 0.50 ns with the buffers after the
+drivers, so that diagnosis was wrong; the cause is the router's second
+run itself.

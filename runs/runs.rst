@@ -112,3 +112,12 @@ method) at the end of detailed routing.
      -
      -
      -
+   * - 11
+     - clean ``make signoff``, ECO
+     - +0.344
+     - 0.000
+     - +0.040
+     - 0
+     - 22,637 (sign-off)
+     - 21,906
+     - 416,247

@@ -30,14 +30,14 @@ the sign-off command's verdict was SIGNOFF OPEN, with 28 checks passing and
 | Clock insertion, slow | at most 2.7 ns | 1.612 to 1.991 ns at every register and macro clock pin | own check, 06 |
 | Flip-flop skew | at most 0.6 ns | 0.379 ns at slow, 0.170 ns at fast | own check, 06 |
 | Port budgets | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes (sdc, slack, clocks pass) | 06 |
-| Abutment of two copies | 8.26 ns | worst 2.6 ns, hold margin at least 0.41 ns | own check, 06 views |
+| Abutment of two copies | 8.26 ns | worst 2.57 ns, hold margin at least 0.53 ns | own check, this flow's views of run 06's layout |
 | Slew, capacitance, fanout | Liberty and fanout 8 | 3 SRAM pins over at slow, worst 0.752 ns against 0.5952 ns (pending) | 06 |
 | Static IR drop | at most 3% per rail | 0.149% (1.79 mV) | 04 |
 | DRC, LVS, antennas | clean | clean | 06 |
 | Outline | 1.5 times as tall as wide, 53% | 971.04 x 1456.56 um, 53.3% at floorplan, 59.7% routed | 01, 06 |
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, 06 |
 | N/S pin offsets | identical | 28 pairs identical in the LEF | own check, 06 views |
-| Liberty against layout | within 50 ps | inputs and insertion within 50 ps; 38 outputs driven by sg13g2_buf_1 read 50 to 68 ps late at slow (pending) | own check, 07 on run 03's views |
+| Liberty against layout | within 50 ps | inputs and insertion within 50 ps; 38 outputs driven by sg13g2_buf_1 read 50 to 68 ps late at slow (pending) | own check, this flow's views of run 06's layout |
 | Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | 06 |
 | Function | bit-exact to the model | 10 bench runs, gate-level runs and the field run pass | 06 |
 | Cells | 60,000 ceiling | 17,566 synthesized, 21,820 placed | 06 |
@@ -60,13 +60,17 @@ Open, each with its figure in `signoff/pending`:
 - `liberty-match` (own check): the slow view reads outputs driven by
   `sg13g2_buf_1` 50 to 68 ps later than the routed block.
 
-Both have a fix in the flow since run 06: the ECO on the routed database
-(`flow/eco.tcl`, run 07) buffers the SRAM inputs whose slew comes near the
-limit and puts a `sg13g2_buf_4` after each `sg13g2_buf_1` output driver.
-Its first form lost 0.37 ns of setup slack by rerouting neighbouring nets
-(run 08). The committed form (commit 47619f1) repairs timing once on the
-extracted block when its route leaves a miss; its clean run (run 11) had
-not reached a verdict when this was written.
+Both have a fix in `flow/eco.tcl`, an ECO on the routed database that
+buffers the SRAM inputs whose slew comes near the limit and puts a
+`sg13g2_buf_4` after each `sg13g2_buf_1` output driver (runs 07 to 11).
+In run 11 (clean `make signoff` of commit 47619f1) it fixed every slew,
+and sign-off read setup +0.344 ns and hold +0.040 ns, but the router's
+runs in the same session left 22,637 minimum-area and spacing violations
+(routing and drc failed). The flow does not run the ECO until that is
+solved. Its other stages are those of run 06 (commit 842cec4); this
+commit's `make signoff` has not been run as a whole. The Liberty and
+abutment rows above come from this commit's `flow/views.tcl` and checks on
+run 06's database.
 
 The field run (`make bench-field`) passed on the RTL and has not been run
 on a netlist. The bench took 49 s in run 06, over the sign-off command's
