@@ -55,9 +55,22 @@ Sign-off, on the whole run:
    SIGNOFF FAIL tdi (not signed off): 25 passed; failed: routing, drc, electrical; not applicable:
            lock, frozen, rebuilt, levels, faults, record
 
+The own checks all passed on this layout and its views, the Liberty match
+at every corner for the first time, and the field run passed (113 minutes
+49 seconds for the whole ``make signoff``; exit status 2 from the sign-off
+verdict):
+
+.. code-block:: text
+
+   liberty-match PASS: 315 figures within 50 ps    (slow, typical and fast)
+   abutment PASS: 26 registered pairs
+   scan-shift PASS: 8 chains, lengths 400 400 400 400 400 400 400 394
+   clock-tree slow func PASS   (latency 1.612 to 1.990 ns, skew 0.379 ns)
+
 The ECO did what it was for: no slew over any limit (the electrical
-failure is only the pending row that is no longer needed), and setup and
-hold at sign-off rose to +0.344 ns and +0.040 ns. The sign-off command's
+failure is only the pending row that is no longer needed), the views
+match the block, and setup and hold at sign-off rose to +0.344 ns and
++0.040 ns. The sign-off command's
 slack differs from the ECO's own reading (-0.06 ns), which was not
 explained in this session. But the router's runs in the same session
 left thousands of Metal2 to Metal4 shapes under the minimum area, across

@@ -64,7 +64,8 @@ Both have a fix in `flow/eco.tcl`, an ECO on the routed database that
 buffers the SRAM inputs whose slew comes near the limit and puts a
 `sg13g2_buf_4` after each `sg13g2_buf_1` output driver (runs 07 to 11).
 In run 11 (clean `make signoff` of commit 47619f1) it fixed every slew,
-and sign-off read setup +0.344 ns and hold +0.040 ns, but the router's
+the Liberty match passed at all three corners, and sign-off read setup
++0.344 ns and hold +0.040 ns, but the router's
 runs in the same session left 22,637 minimum-area and spacing violations
 (routing and drc failed). The flow does not run the ECO until that is
 solved. Its other stages are those of run 06 (commit 842cec4); this
