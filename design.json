@@ -3,6 +3,7 @@
   "files": [
     "rtl/tdi_clock_gate.sv",
     "rtl/tdi_reset_sync.sv",
+    "rtl/tdi_replica.sv",
     "rtl/tdi_sram.sv",
     "rtl/tdi_cfg.sv",
     "rtl/tdi_bist.sv",

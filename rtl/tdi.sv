@@ -114,7 +114,7 @@ module tdi #(
   // input and comb stage, edges 1 and 2
   logic               dec_clear;
   logic               sym_valid;
-  logic signed [10:0] sym_x;
+  logic [2:0][10:0]   sym_x;
   logic               sym_comb;
   logic [3:0]         sym_phase;
   logic [6:0]         sym_step;
@@ -151,7 +151,7 @@ module tdi #(
   logic         bm_valid;
   logic [127:0] bm_metric;
   logic [15:0]  bm_parallel;
-  logic [11:0]  bm_phase_onehot;
+  logic [7:0][11:0] bm_phase_onehot;
   logic [3:0]   bm_phase;
   logic [6:0]   bm_step;
   logic         bm_request;

@@ -6,7 +6,7 @@ module tdi_acs (
   input  logic         bm_valid_i,
   input  logic [127:0] bm_metric_i,
   input  logic [15:0]  bm_parallel_i,
-  input  logic [11:0]  bm_phase_onehot_i,
+  input  logic [7:0][11:0] bm_phase_onehot_i,
   input  logic [3:0]   bm_phase_i,
   input  logic [6:0]   bm_step_i,
   input  logic         bm_request_i,
@@ -86,7 +86,7 @@ module tdi_acs (
     logic                row_clock;
     logic [ROW_BITS-1:0] row_q;
 
-    assign row_enable = dec_clear_i | (bm_valid_i & bm_phase_onehot_i[row]);
+    assign row_enable = dec_clear_i | (bm_valid_i & bm_phase_onehot_i[0][row]);
 
     tdi_clock_gate u_row_gate (
       .clk_i         (clk_i),
@@ -103,7 +103,11 @@ module tdi_acs (
       end
     end
 
-    assign row_read[row] = row_q & {ROW_BITS{bm_phase_onehot_i[row]}};
+    // each state's 12 bits are gated by that state's copy of the phase select
+    for (genvar state = 0; state < NUM_STATES; state++) begin : g_slice
+      assign row_read[row][METRIC_BITS*state +: METRIC_BITS] =
+        row_q[METRIC_BITS*state +: METRIC_BITS] & {METRIC_BITS{bm_phase_onehot_i[state][row]}};
+    end
   end
 
   // decision word and tags

@@ -6,7 +6,7 @@ module tdi_bmu #(
   input  logic              scan_en_i,
   input  logic              dec_clear_i,
   input  logic              sym_valid_i,
-  input  logic signed [10:0] sym_x_i,
+  input  logic        [2:0][10:0] sym_x_i,
   input  logic              sym_comb_i,
   input  logic        [3:0]  sym_phase_i,
   input  logic        [6:0]  sym_step_i,
@@ -17,7 +17,8 @@ module tdi_bmu #(
   output logic              bm_valid_o,
   output logic        [127:0] bm_metric_o,
   output logic        [15:0] bm_parallel_o,
-  output logic        [11:0] bm_phase_onehot_o,
+  // one copy of the phase select for each state's slice of the metric store
+  output logic        [7:0][11:0] bm_phase_onehot_o,
   output logic        [3:0]  bm_phase_o,
   output logic        [6:0]  bm_step_o,
   output logic              bm_request_o,
@@ -70,7 +71,7 @@ module tdi_bmu #(
     tdi_sdu u_sdu (
       .clk_i      (stage3_clock),
       .rst_ni     (rst_ni),
-      .x_i        (sym_x_i),
+      .x_i        (signed'(sym_x_i[unit / 5])),
       .level_i    (level),
       .distance_o (distance[unit])
     );
@@ -168,11 +169,22 @@ module tdi_bmu #(
     end
   end
 
+  // the phase select gates 96 bits of the metric store, 12 to a copy
+  for (genvar copy = 0; copy < 8; copy++) begin : g_phase_onehot
+    tdi_replica #(
+      .WIDTH (12)
+    ) u_phase_onehot (
+      .clk_i  (stage4_clock),
+      .rst_ni (rst_ni),
+      .d_i    (12'(1) << stage3_phase_q),
+      .q_o    (bm_phase_onehot_o[copy])
+    );
+  end
+
   always_ff @(posedge stage4_clock or negedge rst_ni) begin
     if (!rst_ni) begin
       bm_metric_o <= '0;
       bm_parallel_o <= '0;
-      bm_phase_onehot_o <= '0;
       bm_phase_o <= '0;
       bm_step_o <= '0;
       bm_request_o <= 1'b0;
@@ -182,7 +194,6 @@ module tdi_bmu #(
     end else begin
       bm_metric_o <= metric;
       bm_parallel_o <= parallel;
-      bm_phase_onehot_o <= 12'(1) << stage3_phase_q;
       bm_phase_o <= stage3_phase_q;
       bm_step_o <= stage3_step_q;
       bm_request_o <= stage3_request_q;

@@ -12,7 +12,8 @@ module tdi_input (
   input  logic              hold_i,
   output logic              dec_clear_o,
   output logic              sym_valid_o,
-  output logic signed [10:0] sym_x_o,
+  // one copy of the symbol for each group of five distance units
+  output logic        [2:0][10:0] sym_x_o,
   output logic              sym_comb_o,
   output logic        [3:0]  sym_phase_o,
   output logic        [6:0]  sym_step_o,
@@ -308,9 +309,20 @@ module tdi_input (
     end
   end
 
+  // the symbol feeds the 15 distance units of the branch metric unit, five to a copy
+  for (genvar copy = 0; copy < 3; copy++) begin : g_sym_x
+    tdi_replica #(
+      .WIDTH (11)
+    ) u_sym_x (
+      .clk_i  (take_clock),
+      .rst_ni (rst_ni),
+      .d_i    (x),
+      .q_o    (sym_x_o[copy])
+    );
+  end
+
   always_ff @(posedge take_clock or negedge rst_ni) begin
     if (!rst_ni) begin
-      sym_x_o <= '0;
       sym_comb_o <= 1'b0;
       sym_phase_o <= '0;
       sym_step_o <= '0;
@@ -319,7 +331,6 @@ module tdi_input (
       sym_byte_round_o <= '0;
       sym_byte_comb_o <= 1'b0;
     end else begin
-      sym_x_o <= x;
       sym_comb_o <= comb;
       sym_phase_o <= phase;
       sym_step_o <= step;
