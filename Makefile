@@ -36,9 +36,11 @@ KIT_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
+BENCH_FIELD_JOBS ?= 4
+
 bench-field:
 	rm -rf build/bench_field
-	verilator --binary --timing -j 4 -O3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	verilator --binary --timing -j $(BENCH_FIELD_JOBS) -O3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module tdi_tb -Mdir build/bench_field tb/tdi_tb.sv $(RTL_FILES) $(KIT_MODELS) >build/bench_field.log 2>&1
 	build/bench_field/Vtdi_tb +test=field +burst +period_ns=8.51 | tee build/bench_field/field.log
 	test "$$(grep -v '^- ' build/bench_field/field.log | grep -v '^$$' | tail -1)" = "BENCH PASS"

@@ -141,34 +141,40 @@ def noise():
     return scenario
 
 
-def framing():
-    scenario = Scenario('framing', 5)
-
-    # long segment: the next segment sync lands at k = 1
-    first = Transmitter(105)
-    scenario.prelude(first)
-    scenario.segments(first, 55, start='start')
-    scenario.segments(first, 1)
+def long_segment_stop(scenario, transmitter):
+    # one extra symbol: the next segment sync lands at k = 1
+    scenario.segments(transmitter, 1)
     value = 64 * scenario.random.randrange(8) - 224
     scenario.add_symbol(value, 0, 0, 0)
-    symbols = first.segment_symbols()
+    symbols = transmitter.segment_symbols()
     for position, (value, seg_sync, field_sync) in enumerate(symbols):
         scenario.add_symbol(value, seg_sync, field_sync, 0, 'stop' if position == 0 else None)
 
+
+def framing():
+    scenario = Scenario('framing', 5)
+    first = Transmitter(105)
+    scenario.prelude(first)
+    scenario.segments(first, 2, start='start')
+    long_segment_stop(scenario, first)
+
     # short segment: the next segment sync lands at k = 827
     second = Transmitter(106)
-    scenario.segments(second, 8, start='restart')
+    scenario.segments(second, 2, start='restart')
     for value, seg_sync, field_sync in second.segment_symbols()[:-1]:
         scenario.add_symbol(value, seg_sync, field_sync, 0)
     symbols = second.segment_symbols()
     for position, (value, seg_sync, field_sync) in enumerate(symbols):
         scenario.add_symbol(value, seg_sync, field_sync, 0, 'stop' if position == 0 else None)
 
-    # missing segment syncs, then a new field at segment 20 of the count
+    # missing segment syncs, then a new field at segment 8 of the count
     third = Transmitter(107)
-    scenario.segments(third, 20, start='restart', missing=(3, 4, 9, 15, 19))
+    scenario.segments(third, 8, start='restart', missing=(1, 2, 4, 6, 7))
     fourth = Transmitter(108)
     scenario.segments(fourth, 55, start='restart')
+
+    # a long segment while bytes are delivered
+    long_segment_stop(scenario, fourth)
     return scenario
 
 
@@ -194,7 +200,7 @@ def bist():
     scenario = Scenario('bist', 7)
     first = Transmitter(111)
     scenario.prelude(first)
-    scenario.segments(first, 20, start='start')
+    scenario.segments(first, 3, start='start')
     scenario.events.append(('bist', scenario.random.getrandbits(16)))
     second = Transmitter(112)
     scenario.segments(second, 55, start='start')
@@ -209,33 +215,41 @@ def reset():
     scenario = Scenario('reset', 8)
     first = Transmitter(113)
     scenario.prelude(first)
-    scenario.segments(first, 54, start='start')
+    scenario.segments(first, 3, start='start')
 
-    # reset in mid-traffic, while bytes are still being delivered
+    # reset in mid-traffic, then again while bytes are being delivered
     scenario.events.append(('reset', 0))
     second = Transmitter(114)
-    scenario.segments(second, 55, start='start')
+    scenario.segments(second, 54, start='start')
+    scenario.events.append(('reset', 0))
     return scenario
+
+
+def early_field_sync_stop(scenario, transmitter):
+    for position, (value, seg_sync, _) in enumerate(transmitter.segment_symbols()):
+        flag = int(position == 0)
+        scenario.add_symbol(value, seg_sync, flag, 0, 'stop' if flag else None)
 
 
 def enable():
     scenario = Scenario('enable', 9)
     first = Transmitter(115)
     scenario.prelude(first)
-    scenario.segments(first, 55, start='start')
+    scenario.segments(first, 2, start='start')
     scenario.events.append(('config', 0))
-    scenario.segments(first, 4)
-
-    # early field sync with the enable clear
-    for position, (value, seg_sync, _) in enumerate(first.segment_symbols()):
-        flag = int(position == 0)
-        scenario.add_symbol(value, seg_sync, flag, 0, 'stop' if flag else None)
+    scenario.segments(first, 1)
+    early_field_sync_stop(scenario, first)
 
     second = Transmitter(116)
     scenario.segments(second, 3)
     scenario.events.append(('config', 1))
     third = Transmitter(117)
     scenario.segments(third, 55, start='restart')
+
+    # the enable cleared again while bytes are being delivered
+    scenario.events.append(('config', 0))
+    scenario.segments(third, 1)
+    early_field_sync_stop(scenario, third)
     return scenario
 
 
