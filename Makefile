@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci verify vectors vectors-check model-check bench bench-field mutants coverage signoff clean
+.PHONY: all ci verify vectors vectors-check model-check bench bench-field bench-field-netlist mutants coverage signoff clean
 
 all: place
 
@@ -44,6 +44,26 @@ bench-field:
 	  --top-module tdi_tb -Mdir build/bench_field tb/tdi_tb.sv $(RTL_FILES) $(KIT_MODELS) >build/bench_field.log 2>&1
 	build/bench_field/Vtdi_tb +test=field +burst +period_ns=8.51 | tee build/bench_field/field.log
 	test "$$(grep -v '^- ' build/bench_field/field.log | grep -v '^$$' | tail -1)" = "BENCH PASS"
+
+# the field run on the final netlist, with the kit's cell models and no delays. verilator drops
+# the models' specify blocks, which leaves the flops' delayed_* pins undriven, so a build copy
+# uses the pins themselves and gives each flop and latch output 100 ps, because with a
+# zero-delay clock tree a flop on a buffered clock would otherwise take its neighbour's new value.
+FIELD_NETLIST ?= build/flow/results/ihp-sg13g2/tdi/eco/6_final.v
+FIELD_CELLS = build/bench_field_netlist_cells.v
+
+bench-field-netlist:
+	rm -rf build/bench_field_netlist
+	sed -e 's/\bdelayed_//g' -e 's/^\(\s*\)buf (Q, /\1buf #(0.1) (Q, /' \
+	  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(FIELD_CELLS)
+	grep -q 'buf #(0.1) (Q, ' $(FIELD_CELLS)
+	verilator --binary --timing -j $(BENCH_FIELD_JOBS) -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -DFUNCTIONAL --x-assign unique --x-initial unique --top-module tdi_tb -Mdir build/bench_field_netlist \
+	  tb/tdi_tb.sv $(FIELD_NETLIST) $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(FIELD_CELLS) \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v >build/bench_field_netlist.log 2>&1
+	build/bench_field_netlist/Vtdi_tb +test=field +burst +period_ns=8.51 | tee build/bench_field_netlist/field.log
+	test "$$(grep -v '^- ' build/bench_field_netlist/field.log | grep -v '^$$' | tail -1)" = "BENCH PASS"
 
 include flow/flow.mk
 include scripts/checks.mk

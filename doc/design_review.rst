@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work, with only the customer's
 requirements and the plan as input. Concrete cases were worked through it,
 and only faults that a case could show were kept. A second reading of the
-plan added three cases (rows 11 to 13). The table gives each failing case, its
+plan added three cases (rows 11 to 13), and a review of run 06, the first
+layout signed off as a whole, added six (rows 14 to 19). The table gives each failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. The runs are the testbench runs of the verification
 document, the model's self-checks (``model/test_model.py``) and the flow
@@ -147,3 +148,60 @@ found them sound.
        an error the output stops at once, and the decoder starts at the
        next field sync. A field sync at the wrong count starts it at once.
      - bench run ``framing``
+   * - 14
+     - The worst setup path at slow in run 06 spent 2.6 ns of its 7.6 ns on
+       the phase select's fan-out: one ``sg13g2_sdfrbpq_1`` and a
+       ``sg13g2_buf_1`` drove 96 bits of the metric store at 0.57 and
+       0.94 ns of slew. The ECO trials moved setup by 0.4 to 0.5 ns with
+       any reroute near these nets, so +0.121 ns was no margin.
+     - high
+     - The phase select is eight copies, one per state's slice of the
+       store, and the symbol register three copies of five distance
+       units, each a ``tdi_replica`` instance that synthesis keeps apart.
+     - run 12: setup +0.582 ns at slow in sign-off; equivalence, bench,
+       coverage and mutants pass again
+   * - 15
+     - Three SRAM inputs of run 06 read up to 0.752 ns of slew at slow
+       against 0.5952 ns. Their nets ran from the south-east corner over
+       deint2 into channel B, and the placement estimate read such nets a
+       quarter lighter than extraction on the median. In run 12, with
+       buffers on far-driven pins only, repair hung three near pins of
+       deint2 on the same long wires (0.649 ns).
+     - high
+     - Every SRAM input whose net reaches more than 100 um from the pin at
+       global placement gets a ``sg13g2_buf_2`` in the channel row behind
+       the capture flops, beside its pin.
+     - run 14: the sign-off electrical check
+   * - 16
+     - The output drivers were whatever repair left, ``sg13g2_buf_1`` on 38
+       outputs, and the slow Liberty view read them up to 68 ps later than
+       the routed block.
+     - high
+     - Every output port is driven by a ``sg13g2_buf_4`` beside its pin,
+       the south pass-through outputs included.
+     - run 14: the Liberty-match script at slow, typical and fast
+   * - 17
+     - The ECO's second detailed route in the route's own session lost the
+       router's minimum-area patches: 22,637 violations in run 11.
+     - medium
+     - The ECO is a stage of its own, in a new session from the final
+       database, by the kit's metal-only method, written as a flow variant.
+     - run 13: run 11's buffers on run 06's layout, routing and DRC in
+       sign-off
+   * - 18
+     - The bench's runs took 44 to 49 s together in a loaded sign-off run,
+       against the 40 s that keeps gate-level runs and mutants short.
+     - low
+     - Each run that stops or restarts the decoder does so before any byte
+       is valid and last while bytes flow, so it waits for the
+       deinterleaver once.
+     - the bench of run 14's tree: 3,367,593 clocks, 33.8 s loaded, same
+       coverage and mutant verdicts
+   * - 19
+     - A register that the clock tree builder hung on an upper tree net
+       490 um from its driver read 198 ps of clock slew at typical in run
+       12, against 150 ps.
+     - medium
+     - After the tree is built, such a register gets a leaf buffer of its
+       own beside it, a copy of the net's leaf buffers.
+     - run 14: the sign-off clocks check

@@ -405,9 +405,15 @@ Pipeline
 ``NUM_SDU`` is 15: one unit for each comb level, of which the first eight
 serve comb-off levels. The array takes one symbol per clock.
 
-The phase select of the ACS is registered a cycle early, one-hot, and
-replicated per state, so the loop holds only the store read, the add, the
-compare and the select.
+The phase select of the ACS is registered a cycle early, one-hot, in
+eight copies, one for each state's 12 bits of the metric store, so the loop
+holds only the store read, the add, the compare and the select. The symbol
+register of ``tdi_input`` feeds the 15 distance units in three copies of
+five. Each copy is an instance of ``tdi_replica``, because synthesis keeps
+the module hierarchy and would otherwise merge equal registers. The copies
+were added after RTL freeze, because run 06's worst setup path at the slow
+corner spent 2.6 ns of its 7.6 ns on the single phase-select register's
+fan-out.
 
 Tags
 ----
@@ -479,8 +485,8 @@ Size
 
 The first synthesis of the full RTL gave 17,557 cells (289,700 um2 of
 standard cells) with ``NUM_SDU`` = 15, the most the parameter allows. The
-customer's estimate of about 30,000 placed cells was made before the RTL,
-and the design is planned at its synthesized size, with nothing added. Scan
+design is planned at 36,000 cells, twice that figure, with nothing added
+to reach it. Scan
 replaces every flop with a scan flop of 64 um2, which brings the cells to
 325,700 um2 before placement. The five macros add 398,600 um2 (416.64 x
 191.34 um each).
@@ -490,7 +496,8 @@ RTL freeze
 
 The RTL is frozen at commit 128ce51, with ``NUM_SDU`` = 15 and the outline
 below (971.04 x 1456.56 um). A later RTL change needs a reason from a
-report, a review or a failing test.
+report or a failing test. The replicated registers under Pipeline are the
+one such change so far.
 
 Floorplan
 =========
@@ -502,7 +509,8 @@ Utilization counts standard cells and macros over the core. At 53% the
 core holds (325,700 + 398,600) / 0.53 = 1.367 mm2. The die is a rectangle
 exactly 1.5 times as tall as wide, and the core lies 10 um inside it, so
 ``(W - 20) (1.5 W - 20) = 1.367 mm2`` gives ``W`` = 971.04 um and a die of
-971.04 x 1456.56 um. The core edges snap to the site and row grid, which
+971.04 x 1456.56 um. The outline is frozen at these figures, and the flow
+takes them as given. The core edges snap to the site and row grid, which
 adds up to one row (2.5 um) at the north and south.
 
 Macros
@@ -549,15 +557,18 @@ south output sits at exactly the x offset of its north input, and the
 pass-through flops and the scan chain ends lie below them in the west
 region. ``clk`` is at mid height on the west edge.
 
-The Liberty models count an output's delay at the whole capacitance of
-its net, which reads later than the routed block the weaker the driver
-is, and the models must match the block within 50 ps. An SRAM input
-allows 0.5952 ns of slew at the slow corner. The flow's ECO on the routed
-database (``flow/eco.tcl``) puts a ``sg13g2_buf_4`` after every
-``sg13g2_buf_1`` that drives an output port and a buffer beside the SRAM
-pins of every SRAM input net that reads over 85% of that limit on the
-extracted layout. It is not yet part of the flow, because its routes left
-minimum-area violations (run 11).
+Every output port is driven by a ``sg13g2_buf_4`` beside its pin, kept
+from resizing, so that each output, the south pass-through outputs among
+them, has the same drive in the Liberty views and across an abutment. The
+Liberty models count an output's delay at the whole capacitance of its
+net, which reads later than the routed block the weaker the driver is, and
+the models must match the block within 50 ps.
+
+An SRAM input allows 0.5952 ns of slew at the slow corner, and the
+placement estimate reads the nets into the macros a quarter lighter than
+extraction on the median, and up to half on some (run 06). Every SRAM input whose driver lies more than
+100 um away at global placement therefore gets a ``sg13g2_buf_2`` in the
+channel row behind the capture flops, beside its pin, kept from resizing.
 
 Power grid
 ----------

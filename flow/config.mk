@@ -29,7 +29,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
-# floorplan
+# floorplan. the outline is frozen at 971.04 x 1456.56 um with a 10 um core margin.
+# flow/die_area.tcl still derives it from the netlist, and only reports the two side by side.
+export DIE_AREA = 0 0 971.04 1456.56
+export CORE_AREA = 10 10 961.04 1446.56
 export TDI_UTILIZATION = 53
 export TDI_ASPECT = 1.5
 export TDI_CORE_MARGIN = 10
@@ -57,6 +60,11 @@ export TDI_SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TDI_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TDI_ROOT)/flow/place_channels.tcl
 export PLACE_DENSITY = 0.62
+
+# output stage and SRAM input buffers, placed by flow/place_drivers.tcl after global placement
+export TDI_PORT_DRIVER = sg13g2_buf_4
+export TDI_SRAM_INPUT_BUFFER = sg13g2_buf_2
+export TDI_SRAM_NET_REACH = 100
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -81,10 +89,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/grt_layers.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/antenna_repair.tcl
 
-# The ECO on the routed database (flow/eco.tcl) is not run. Set as POST_DETAIL_ROUTE_TCL in
-# run 11 it brought every SRAM input under its slew limit (worst 0.5352 ns at slow) and
-# sign-off read setup +0.344 ns and hold +0.040 ns, but the router's runs in the same session
-# left 18,822 Metal2, 3,080 Metal3 and 734 Metal4 minimum-area violations in the GDS.
+# the ECO stage (flow/eco.tcl, flow/eco.mk) buffers every SRAM input over this share of the
+# SRAM's 0.5952 ns slew limit at slow, and every output driven by a sg13g2_buf_1
 export TDI_ECO_SLEW_SHARE = 0.85
 
 # finishing. plain fill cells only, because the decap cells break M1.b

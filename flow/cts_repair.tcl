@@ -144,6 +144,48 @@ foreach net [$block getNets] {
   incr split
 }
 puts "clock fanout: $split nets split"
+
+# a register that the tree builder hung on an upper tree net, far from that net's driver,
+# sits at the end of a trunk that can cross the macros (198 ps of slew at typical in run 12).
+# it gets a leaf buffer of its own, a copy of the net's leaf buffers, beside it. clock gates
+# stay, since a buffer ahead of one would move its whole branch.
+set reach [expr {round(150.0 * [$block getDbUnitsPerMicron])}]
+set lifted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set leaf_master ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      set leaf_master $master
+    } elseif {[$iterm isInputSignal] && ![$master isBlock] && ![string match *gcp* [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || $leaf_master eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+    set name "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]_lift_$lifted"
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $iterm disconnect
+    $iterm connect $branch
+    puts "clock sinks: [[$iterm getInst] getName] moved from [$net getName] to a leaf buffer of its own"
+    incr lifted
+  }
+}
+puts "clock sinks: $lifted lifted off upper tree nets"
 global_connect
 
 # setup and hold at both corners, then legalise the new cells

@@ -1,6 +1,6 @@
-# sizes the die from the synthesised netlist. cells are counted as the floorplan will hold
-# them: synthesis buffers are left out (the floorplan removes them) and every flop counts
-# at the area of its scan twin, which replaces it after the floorplan.
+# the die size that the synthesised netlist would give, beside the frozen outline. cells are
+# counted as the floorplan will hold them: synthesis buffers are left out (the floorplan
+# removes them) and every flop counts at the area of its scan twin.
 read_db $::env(RESULTS_DIR)/1_synth.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -59,7 +59,9 @@ puts [format "die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" \
   $width $height [expr {$width - 2 * $margin}] [expr {$height - 2 * $margin}] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
-set out [open $::env(TDI_DIE_FILE) w]
-puts $out [format "DIE_AREA=0 0 %.2f %.2f" $width $height]
-puts $out [format "CORE_AREA=%.2f %.2f %.2f %.2f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-close $out
+lassign $::env(DIE_AREA) die_lx die_ly die_ux die_uy
+set frozen_width [expr {$die_ux - $die_lx}]
+set frozen_height [expr {$die_uy - $die_ly}]
+set frozen_core [expr {($frozen_width - 2 * $margin) * ($frozen_height - 2 * $margin)}]
+puts [format "frozen outline %.2f x %.2f um, utilization %.2f%%; the netlist alone would give %.2f x %.2f um" \
+  $frozen_width $frozen_height [expr {100.0 * ($cell_area + $macro_area) / $frozen_core}] $width $height]

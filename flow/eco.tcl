@@ -1,116 +1,123 @@
-# ECO on the routed database, to be run by the flow's detailed route as POST_DETAIL_ROUTE_TCL,
-# in the same session as the route, in two parts. It is not run at present: in run 11 the
-# router's runs in the same session left thousands of minimum-area violations (flow/config.mk).
-#
-# 1. A buffer ahead of every SRAM input whose slew at the slow corner comes near the SRAM's
-# limit. The flow's repair works on estimated parasitics. On run 03's extracted layout, nets
-# from the logic south of deint2 to the SRAMs above it read up to 0.75 ns at the slow corner,
-# where the SRAM's Liberty allows 0.5952 ns on every input pin. This step extracts the routed
-# block as the views do (the kit's extraction rules, capacitance 12% up for the slow corner),
-# picks each SRAM input over TDI_ECO_SLEW_SHARE of that limit, and puts a buffer beside the
-# SRAM pins of its net: the far pins, or all of them when none is far.
-#
-# 2. Every output port driven by a sg13g2_buf_1 gets a sg13g2_buf_4 after it. The Liberty views model
-# each output as its driver's delay at the net's whole capacitance, which reads later than
-# the routed block the weaker the driver is. On run 03's database the slow view read
-# rs_byte_o[7] and bist_dout_o[9] 87 and 97 ps later than the block with sg13g2_buf_1 (the
-# specification allows 50), and 26 and 28 ps later with sg13g2_buf_4. The sg13g2_buf_2
-# drivers of cfg_*_o read within 22 ps and stay.
-#
-# Only the new cells are legalised, the changed nets are routed again globally
-# and then in detail. The detailed router keeps its state within the session, so its second
-# run starts from the routed block. A new session cannot do that here: the router fails to
-# read back its own wires where they end on a pin with an explicit extension (DRT-1010, on
-# the port and SRAM pins), and routing every net again from its guides lost 0.40 ns of setup
-# slack on run 03's database. The second run also changes wires beside the decoder's worst
-# path: a net of it grew from 0.134 to 0.166 pF, and the worst setup slack fell from +0.12
-# to -0.37 ns, both with the port drivers resized in place (run 08) and with a buffer after
-# each (run 11). Hence the round of timing repair below.
-#
-# If the second route leaves a setup or hold miss, one round of timing repair on the
-# extracted parasitics follows, with a third route of the changed nets.
-#
-# The routed database before the ECO is kept as 5_2_route_pre_eco.odb; the flow writes the
-# result as 5_2_route.odb. The slews and the slack before and after are in the route's log,
-# on lines that begin with "eco".
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
-source $::env(TDI_ROOT)/flow/fastroute.tcl
-source $::env(TDI_ROOT)/flow/grt_layers.tcl
-
-set ::eco_limit 0.5952
-set ::eco_share $::env(TDI_ECO_SLEW_SHARE)
-set ::eco_far_um 100.0
-set ::eco_buffer sg13g2_buf_4
-set ::eco_port_driver sg13g2_buf_4
-set ::eco_weak_drivers {sg13g2_buf_1}
-set ::eco_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(TDI_ECO_BASE)
+read_db {*}[hier_options] $base/6_final.odb
+read_sdc $base/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
+set slew_limit 0.5952
+set slew_share $::env(TDI_ECO_SLEW_SHARE)
+set far_um 100.0
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 
-# extraction as for the views: capacitance 12% up for the slow corner and down for the fast
-proc eco_extract { tag } {
+# extraction as for the views, capacitance 12% up at slow and 12% down at fast. adjust_rc
+# scales by the ratio to the factor it applied last, and a new extraction does not reset
+# that factor, so it is set back to 1 after each corner.
+proc write_parasitics { tag } {
+  extract_parasitics -ext_model_file $::rules
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef $::env(RESULTS_DIR)/5_2_eco_${tag}_$corner.spef
-    extract_parasitics -ext_model_file $::eco_rules
     adjust_rc -cc_factor $scale -gndc_factor $scale
-    write_spef $spef
-    read_spef -corner $corner $spef
+    write_spef $::env(RESULTS_DIR)/6_eco_${tag}_$corner.spef
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
   }
 }
 
-# SRAM input pins and their slews, the worst over both corners (the slow one)
-proc eco_sram_slews { } {
-  set result {}
+proc read_parasitics { tag } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_${tag}_$corner.spef
+  }
+}
+
+# extraction encodes every wire again and drops the router's minimum-area patches, and the
+# router then reads some turns as diagonals (DRT-1010). the block is therefore extracted in
+# a session of its own before the edits, and again only once the result is written.
+if {$::env(TDI_ECO_STEP) eq "extract"} {
+  write_parasitics before
+  exit
+}
+
+# SRAM inputs over the share of the limit, worst first, with the slow corner's slew
+proc sram_inputs_over { tag } {
+  set over {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       set slew [get_property $pin slew_max]
-      lappend result [list [get_full_name $pin] $slew $iterm]
+      if {$slew > $::slew_limit * $::slew_share} {
+        lappend over [list [get_full_name $pin] $slew $iterm]
+      }
     }
   }
-  return [lsort -real -decreasing -index 1 $result]
-}
-
-proc eco_report { tag pins } {
-  set over 0
-  foreach entry $pins {
-    lassign $entry name slew
-    if {$slew > $::eco_limit * $::eco_share} {
-      puts [format "eco %s: %-45s %.4f ns" $tag $name $slew]
-      incr over
-    }
+  set over [lsort -real -decreasing -index 1 $over]
+  foreach entry $over {
+    puts [format "eco %s: %-45s %.4f ns" $tag [lindex $entry 0] [lindex $entry 1]]
   }
-  puts "eco $tag: $over SRAM inputs over [format %.4f [expr {$::eco_limit * $::eco_share}]] ns"
+  set threshold [expr {$::slew_limit * $::slew_share}]
+  puts [format "eco %s: %d SRAM inputs over %.4f ns" $tag [llength $over] $threshold]
   return $over
 }
 
-proc eco_xy { iterm } {
+proc report_slack { tag } {
+  puts [format "eco %s: setup %.3f ns at slow, hold %.3f ns at fast" $tag \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+}
+
+proc center { iterm } {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-eco_extract before
-set before [eco_sram_slews]
-eco_report before $before
-report_worst_slack -max
-report_worst_slack -min
-
-# the nets to buffer, each with its SRAM pins over the share
-set nets {}
-foreach entry $before {
-  lassign $entry name slew iterm
-  if {$slew <= $::eco_limit * $::eco_share} continue
-  set net [$iterm getNet]
-  if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+proc driver { net } {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
 }
 
-# every placed cell stays where it is; only the new cells are legalised
+# before
+read_parasitics before
+set over [sram_inputs_over before]
+report_slack before
+
+set slew_nets {}
+foreach entry $over {
+  set net [[lindex $entry 2] getNet]
+  if {[lsearch -exact $slew_nets $net] < 0} { lappend slew_nets $net }
+}
+
+set weak_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set source [driver $net]
+  if {$source ne "" && [[[$source getInst] getMaster] getName] eq "sg13g2_buf_1"} {
+    lappend weak_ports $bterm
+  }
+}
+puts "eco: [llength $slew_nets] SRAM input nets to buffer,\
+  [llength $weak_ports] output ports driven by sg13g2_buf_1"
+
+# the variant then carries the base layout unchanged
+if {[llength $slew_nets] == 0 && [llength $weak_ports] == 0} {
+  puts "eco: nothing to do"
+  file copy -force $base/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+  exit
+}
+
+remove_fillers
+source $::env(TDI_ROOT)/flow/fastroute.tcl
+source $::env(TDI_ROOT)/flow/grt_layers.tcl
+global_route -start_incremental
+
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -119,143 +126,169 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
-set index 0
+# a buffer at the centre of the net's SRAM pins that lie far from its driver, or of all of them
 set touched {}
-foreach net $nets {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-  }
-  if {$driver eq ""} {
+set index 0
+foreach net $slew_nets {
+  set source [driver $net]
+  if {$source eq ""} {
     puts "eco: net [$net getName] has no cell driver, left alone"
     continue
   }
-  lassign [eco_xy $driver] dx dy
+  lassign [center $source] driver_x driver_y
+  set loads {}
   set far {}
-  foreach load $loads {
-    lassign [eco_xy $load] lx ly
-    if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) > $::eco_far_um} { lappend far $load }
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $source} continue
+    lappend loads $iterm
+    lassign [center $iterm] x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_um} { lappend far $iterm }
   }
   if {[llength $far] == 0} { set far $loads }
-  set sx 0
-  set sy 0
-  set names {}
-  foreach load $far {
-    lassign [eco_xy $load] lx ly
-    incr sx $lx
-    incr sy $ly
-    lappend names [[$load getInst] getName]/[[$load getMTerm] getName]
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach iterm $far {
+    lassign [center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  set x [expr {double($sx) / [llength $far] / $dbu}]
-  set y [expr {double($sy) / [llength $far] / $dbu}]
-  set buffer_name eco_slew_$index
-  set net_name eco_slew_net_$index
+  set x [expr {double($sum_x) / [llength $far] / $dbu}]
+  set y [expr {double($sum_y) / [llength $far] / $dbu}]
+  puts [format "eco: %s, driver %s, %d of %d loads to eco_slew_%d at (%.1f, %.1f)" [$net getName] \
+    [[$source getInst] getName] [llength $far] [llength $loads] $index $x $y]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  lappend touched [$net getName] eco_slew_net_$index
   incr index
-  puts [format "eco: %s, driver %s, %d of %d loads to %s at (%.1f, %.1f)" [$net getName] \
-    [[$driver getInst] getName] [llength $far] [llength $loads] $buffer_name $x $y]
-  insert_buffer -net [$net getName] -load_pins $names -buffer_cell $::eco_buffer \
-    -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
-  lappend touched [$net getName] $net_name
 }
 
-# the output ports that a sg13g2_buf_1 drives: a sg13g2_buf_4 after it, beside it. The
-# sg13g2_buf_1 stays where it is, so its input net, which can run 1,100 um from a
-# pass-through flop, keeps its wires.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
+# a sg13g2_buf_4 after each sg13g2_buf_1 that drives an output port, beside it
+set port_index 0
+foreach bterm $weak_ports {
   set net [$bterm getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  if {$driver eq ""} continue
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[lsearch -exact $::eco_weak_drivers $master] < 0} continue
-  lassign [eco_xy $driver] x y
-  set net_before [$net getName]
-  set buffer_name eco_port_$port_buffers
-  set net_name eco_port_net_$port_buffers
-  incr port_buffers
-  puts "eco: [$bterm getName] driver [$inst getName] $master, $::eco_port_driver $buffer_name after it"
-  insert_buffer -net $net_before -buffer_cell $::eco_port_driver \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name $buffer_name -net_name $net_name
-  lappend touched $net_before $net_name
+  set net_name [$net getName]
+  lassign [center [driver $net]] x y
+  puts "eco: [$bterm getName] driver [[[driver $net] getInst] getName], eco_port_$port_index after it"
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -location $location \
+    -buffer_name eco_port_$port_index -net_name eco_port_net_$port_index
+  lappend touched $net_name eco_port_net_$port_index
+  incr port_index
 }
-puts "eco: $index buffers at SRAM inputs, $port_buffers at output ports"
+puts "eco: $index buffers at SRAM inputs, $port_index at output ports"
 
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# detailed route of what changed, with the flow's own arguments from its route in this
-# session, antenna repair (the stage's diodes are not always enough for a rerouted net),
-# then extraction and the report
-proc eco_route { tag } {
-  detailed_route {*}$::all_args
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas -ratio_margin 30
-    detailed_route {*}$::all_args
-    incr rounds
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_${tag}_antennas.log
-  if {![design_is_routed]} { error "eco: the design has unrouted nets ($tag)" }
-  eco_extract $tag
-  eco_report $tag [eco_sram_slews]
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
-eco_route after
-
-# where the second route left a setup or hold miss on the extracted block, one round of
-# timing repair on the extracted parasitics, with only the changed cells legalised and
-# their nets routed again
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  puts [format "eco: setup %.3f ns, hold %.3f ns, so timing is repaired" [expr {$setup_slack * 1e9}] \
-    [expr {$hold_slack * 1e9}]]
-  set masters {}
-  set held {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+# the router's reading of a wire (drt io::Parser::updateNetRouting). it looks ahead for
+# a turn only at a plain point, so a turn into a point with an explicit extension joins
+# the two legs into one diagonal segment, which stops the route with DRT-1010.
+set decoder [odb::dbWireDecoder]
+proc diagonal_segment { wire } {
+  set decoder $::decoder
+  $decoder begin $wire
+  set op [$decoder next]
+  set turn 0
+  set end {}
+  set next_point {}
+  while {$op != $::odb::dbWireDecoder_END_DECODE} {
+    if {$turn} { set begin $end } else { set begin {} }
+    set end {}
+    set turn 0
+    while 1 {
+      if {$op == $::odb::dbWireDecoder_POINT} {
+        if {$begin eq {}} { set begin [$decoder getPoint] } else { set end [$decoder getPoint] }
+      } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+        if {$begin eq {}} { set begin $point } else { set end $point }
+      } elseif {($op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA) && $begin eq {}} {
+        set begin $next_point
+      }
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_POINT && $end ne {}} {
+        set x [lindex [$decoder getPoint] 0]
+        set turn [expr {([lindex $begin 0] == [lindex $end 0]) != ([lindex $end 0] == $x)}]
+      }
+      if {$op <= $::odb::dbWireDecoder_VWIRE || $op == $::odb::dbWireDecoder_VIA
+          || $op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_END_DECODE || $turn} {
+        set next_point [expr {$end ne {} ? $end : $begin}]
+        break
+      }
+    }
+    if {$end ne {} && [lindex $begin 0] != [lindex $end 0] && [lindex $begin 1] != [lindex $end 1]} {
+      return [list $begin $end]
     }
   }
-  global_route -start_incremental
-  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.02 -skip_pin_swap
-  set changed {}
-  set repaired_nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus PLACED
-    lappend changed $name
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend repaired_nets [[$iterm getNet] getName]
+  return {}
+}
+
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set segment [diagonal_segment [$net getWire]]
+  if {$segment ne {}} {
+    puts "eco: [$net getName] reads as a diagonal from ($segment), wires taken off"
+    lappend touched [$net getName]
+  }
+}
+
+proc unroute { names } {
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+unroute $touched
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# a net that the router cannot read (DRT-1010) or whose pin has no access point left
+# (DRT-1231) stops the route. such nets lose their wires too, and the route starts again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set attempts 1
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  set stuck {}
+  foreach line [split $route_log \n] {
+    if {[regexp {DRT-1010\].* on net (\S+)} $line -> name]} { lappend stuck $name }
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      if {[string match PIN/* $pin]} {
+        lappend stuck [[[$block findBTerm [string range $pin 4 end]] getNet] getName]
+      } else {
+        lappend stuck [[[$block findITerm $pin] getNet] getName]
       }
     }
   }
-  puts "eco: timing repair changed [llength $changed] cells"
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  foreach name [lsort -unique $repaired_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[llength $stuck] == 0 || $attempts == 3} {
+    error "eco: detailed route stopped ($message), attempt $attempts"
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
-  eco_route repaired
+  puts "eco: route attempt $attempts stopped on [join [lsort -unique $stuck] {, }], their wires taken off"
+  global_route -start_incremental
+  unroute $stuck
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$attempts.rpt
+  incr attempts
 }
+
+# rerouted nets can break the antenna rule again
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# after
+write_parasitics after
+read_parasitics after
+sram_inputs_over after
+report_slack after

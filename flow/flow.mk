@@ -27,15 +27,15 @@ FLOORPLAN_INPUTS = $(FLOW_WORK)/synth.stamp flow/config.mk flow/die_area.tcl flo
   flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl \
   flow/pdn_check.tcl flow/pin_order.cfg
 PLACE_INPUTS = $(FLOW_WORK)/floorplan.stamp flow/config.mk flow/scan_stitch.tcl flow/place_channels.tcl \
-  flow/place_report.tcl
+  flow/place_drivers.tcl flow/place_report.tcl
 CTS_INPUTS = $(FLOW_WORK)/place.stamp flow/config.mk flow/cts_detach_sram.tcl flow/cts_repair.tcl \
   constraints/tdi_flow.sdc constraints/tdi_interface.tcl flow/stage_report.tcl
 ROUTE_INPUTS = $(FLOW_WORK)/cts.stamp flow/config.mk flow/grt_layers.tcl flow/antenna_repair.tcl
 FINAL_INPUTS = $(FLOW_WORK)/route.stamp flow/config.mk flow/stage_report.tcl
-VIEWS_INPUTS = $(FLOW_WORK)/final.stamp flow/views.tcl flow/pin_order.cfg constraints/tdi_func.sdc \
-  constraints/tdi_shift.sdc constraints/tdi_interface.tcl
+VIEWS_INPUTS = $(FLOW_WORK)/eco.stamp flow/views.tcl flow/pin_order.cfg constraints/tdi_func.sdc \
+  constraints/tdi_shift.sdc constraints/tdi_interface.tcl scripts/hand_off_sdc.tcl scripts/gds_dates.py
 
-.PHONY: synth floorplan place cts route final views pictures check-floorplan early flow-force
+.PHONY: synth floorplan place cts route final views views-commit pictures check-floorplan early flow-force
 
 synth: $(FLOW_WORK)/synth.stamp
 floorplan: $(FLOW_WORK)/floorplan.stamp
@@ -49,15 +49,10 @@ $(FLOW_WORK)/synth.stamp: flow-force
 	$(call run_stage,$@,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,\
 	  $(ORFS) clean_synth && $(ORFS) synth)
 
-# the die is sized from the synthesised cells before the floorplan runs
+# the frozen outline, with the size that the netlist would give reported beside it
 $(FLOW_WORK)/floorplan.stamp: $(FLOW_WORK)/synth.stamp flow-force
 	$(call run_stage,$@,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,\
-	  rm -f $(FLOW_WORK)/die_area.txt && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/die_area.tcl RUN_LOG_NAME_STEM=2_0_die_area \
-	    TDI_DIE_FILE=$(FLOW_WORK)/die_area.txt && \
-	  test -s $(FLOW_WORK)/die_area.txt && \
-	  DIE_AREA="$$(sed -n 's/^DIE_AREA=//p' $(FLOW_WORK)/die_area.txt)" \
-	  CORE_AREA="$$(sed -n 's/^CORE_AREA=//p' $(FLOW_WORK)/die_area.txt)" \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/die_area.tcl RUN_LOG_NAME_STEM=2_0_die_area && \
 	  $(ORFS) do-floorplan)
 
 # through global placement, then the timing and congestion report
@@ -73,8 +68,7 @@ $(FLOW_WORK)/cts.stamp: $(FLOW_WORK)/place.stamp flow-force
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_2_cts_report \
 	    TDI_STAGE=4_cts TDI_PARASITICS=placement)
 
-# global route with repair and antenna diodes, then detailed route. the ECO on the routed
-# database (flow/eco.tcl) is not run: see flow/config.mk
+# global route with repair and antenna diodes, then detailed route
 $(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.stamp flow-force
 	$(call run_stage,$@,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_route.odb,\
 	  $(ORFS) do-5_1_grt do-5_2_route)
@@ -88,34 +82,48 @@ $(FLOW_WORK)/final.stamp: $(FLOW_WORK)/route.stamp flow-force
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_2_final_report \
 	    TDI_STAGE=6_final TDI_PARASITICS=spef)
 
-# hand-off views: one openroad session for each corner, so that no view mixes corners
+# the ECO on the final database, a flow variant of its own (flow/eco.mk)
+include flow/eco.mk
+
+# hand-off views: one openroad session for each corner, so that no view mixes corners, then
+# one for each mode's plain SDC. write_spef and the GDS writer stamp the date and time, which
+# are cleared so that a rebuilt view equals the last one byte for byte.
 VIEWS_DIR := $(CURDIR)/build/views
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
-VIEW_ENV = TDI_ROOT=$(CURDIR) TDI_RESULTS=$(FLOW_RESULTS) TDI_VIEWS=$(VIEWS_DIR) SRAM_NAME=RM_IHPSG13_1P_512x32_c2_bm_bist
+VIEW_ENV = TDI_ROOT=$(CURDIR) TDI_RESULTS=$(ECO_RESULTS) TDI_VIEWS=$(VIEWS_DIR) SRAM_NAME=RM_IHPSG13_1P_512x32_c2_bm_bist
+VIEW_FILES = tdi.gds tdi.lef tdi.v tdi_slow.lib tdi_typ.lib tdi_fast.lib tdi_slow.spef tdi_typ.spef tdi_fast.spef \
+  constraints/tdi_func.sdc constraints/tdi_shift.sdc pin_order.cfg
 
-$(FLOW_WORK)/views.stamp: $(FLOW_WORK)/final.stamp flow-force
-	$(call run_stage,$@,$(VIEWS_INPUTS),$(addprefix $(VIEWS_DIR)/,tdi.gds tdi.lef tdi.v tdi_slow.lib \
-	  tdi_typ.lib tdi_fast.lib tdi_slow.spef tdi_typ.spef tdi_fast.spef constraints/tdi_func.sdc \
-	  constraints/tdi_shift.sdc constraints/tdi_interface.tcl sdc.tcl pin_order.cfg),\
+$(FLOW_WORK)/views.stamp: $(FLOW_WORK)/eco.stamp flow-force
+	$(call run_stage,$@,$(VIEWS_INPUTS),$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)),\
 	  rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) && \
 	  for corner in slow typ fast; do \
 	    $(VIEW_ENV) TDI_CORNER=$$corner $(VIEWS_OPENROAD) flow/views.tcl \
 	      >$(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	    sed -i 's/^\*DATE .*/*DATE ""/' $(VIEWS_DIR)/tdi_$$corner.spef && \
+	    sed -i '1i /* generated by flow/views.tcl (make views) */' $(VIEWS_DIR)/tdi_$$corner.lib || exit 1; \
 	  done && \
-	  cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/tdi.gds && \
-	  cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/tdi.v && \
-	  mkdir -p $(VIEWS_DIR)/constraints && \
-	  cp constraints/tdi_func.sdc constraints/tdi_shift.sdc constraints/tdi_interface.tcl $(VIEWS_DIR)/constraints/ && \
-	  cp /opt/signoff/sdc.tcl $(VIEWS_DIR)/ && \
+	  sed -i '1i # generated by flow/views.tcl (make views)' $(VIEWS_DIR)/tdi.lef && \
+	  for mode in func shift; do \
+	    $(VIEW_ENV) MODE=$$mode $(VIEWS_OPENROAD) scripts/hand_off_sdc.tcl \
+	      >$(VIEWS_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	  done && \
+	  python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/tdi.gds && \
+	  cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/tdi.v && \
 	  cp flow/pin_order.cfg $(VIEWS_DIR)/)
 
+# the committed copies of the LEF and the Liberty views, for a release run to compare
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,tdi.lef tdi_slow.lib tdi_typ.lib tdi_fast.lib) views/
+
 # pictures for the README and the run records
-pictures: final
+pictures: eco
 	TDI_ODB=$(FLOW_RESULTS)/3_place.odb TDI_BOXES=$(FLOW_WORK)/placed_boxes.txt \
 	  openroad -no_init -no_splash -exit flow/placement_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_WORK)/placed_boxes.txt \
 	  -rd out=runs/tdi_placed.png -rd width=600
-	klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	klayout -zz -r flow/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=runs/tdi_layout.png -rd width=600
 
 check-floorplan: place

@@ -40,3 +40,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "capture flops placed beside their pins: $moved"
+
+source $::env(TDI_ROOT)/flow/place_drivers.tcl

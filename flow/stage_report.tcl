@@ -43,6 +43,15 @@ set register_min [tcl::mathfunc::min {*}$register_times]
 set register_max [tcl::mathfunc::max {*}$register_times]
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 
+# output drivers by cell, to show whether repair changed the output stage
+set drivers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { dict incr drivers [[[$iterm getInst] getMaster] getName] }
+  }
+}
+
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set out [open $::env(REPORTS_DIR)/${stage}_summary.txt w]
@@ -57,6 +66,7 @@ puts $out [format "clock at the registers (slow, late): %.3f to %.3f ns, mean %.
 puts $out [format "clock at the SRAMs (slow, late): %s ns, ahead of the register mean %s ns" \
   [join [lmap time $sram_times {format %.3f $time}] " "] \
   [join [lmap time $sram_times {format %.3f [expr {$register_mean - $time}]}] " "]]
+puts $out "output drivers: [join [lmap {name count} $drivers {format "%s %d" $name $count}] {, }]"
 close $out
 
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \

@@ -42,3 +42,16 @@ repair timing once on the extracted block where its route leaves a miss
 (commit 47619f1). Run 11 lost the same 0.50 ns with the buffers after the
 drivers, so that diagnosis was wrong; the cause is the router's second
 run itself.
+
+Correction
+==========
+
+Run 13 found the cause of both figures above in the ECO's own extraction.
+``adjust_rc`` scales by the ratio to the factor it applied last, and a new
+``extract_parasitics`` does not reset that factor, so every slow SPEF after
+the ECO's first extraction was 1.273 times the unscaled capacitance
+instead of 1.12 times. The setup loss read after the ECO's route came from
+that, not from the router. ``extract_parasitics`` also encodes every wire
+again and drops the router's minimum-area rectangles, which the router's
+later runs in the session did not put back. The diagnoses above that blame
+the router's second run are withdrawn.

@@ -84,3 +84,16 @@ The flow therefore does not run the ECO (``flow/config.mk``), and the
 design stays at run 06's layout and verdict. Next: restore the patches
 after the ECO's route, or route the ECO's nets in a scratch session from
 the DEF and splice them into the database, then sign off again.
+
+Correction
+==========
+
+Run 13 found the cause of both figures above in the ECO's own extraction.
+``adjust_rc`` scales by the ratio to the factor it applied last, and a new
+``extract_parasitics`` does not reset that factor, so every slow SPEF after
+the ECO's first extraction was 1.273 times the unscaled capacitance
+instead of 1.12 times. The setup loss read after the ECO's route came from
+that, not from the router. ``extract_parasitics`` also encodes every wire
+again and drops the router's minimum-area rectangles, which the router's
+later runs in the session did not put back. The diagnoses above that blame
+the router's second run are withdrawn.

@@ -121,3 +121,21 @@ method) at the end of detailed routing.
      - 22,637 (sign-off)
      - 21,906
      - 416,247
+   * - 12
+     - GDS, sign-off (work tree)
+     - +0.582
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 22,094
+     - 423,448
+   * - 13
+     - ECO stage on run 06 (sign-off groups)
+     - +0.121
+     - 0.000
+     - +0.016
+     -
+     - 0
+     - 21,898
+     - 416,095

@@ -123,6 +123,8 @@ proc run_checks {} {
   # outline
   puts [format "die %.2f x %.2f um, aspect %.6f" $die_width $die_height [expr {$die_height / $die_width}]]
   expect {[$die xMin] == 0 && [$die yMin] == 0} "die does not start at the origin"
+  expect {abs($die_width - 971.04) < 1e-3 && abs($die_height - 1456.56) < 1e-3} \
+    [format "die is %.2f x %.2f um, frozen at 971.04 x 1456.56 um" $die_width $die_height]
   expect {abs($die_height / $die_width - 1.5) < 1e-6} [format "die aspect is %.6f, planned 1.5" [expr {$die_height / $die_width}]]
   set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
     [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]

@@ -4,9 +4,10 @@ file mkdir $out
 
 set std_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$std_suffix.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_suffix.lib
+# the cells' Liberty of the flow's platform, which the flow, the views and sign-off read. the
+# kit's own copy is a later revision and reads some arcs about 15 ps apart.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$std_suffix.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_suffix.lib
 read_db $::env(ODB)
 
 # the mode's loads must be set before the parasitics are read, or they are timed wrongly
