@@ -4,81 +4,365 @@ Integration notes
 
 ``tdi`` is placed four times in a column, one copy per channel, between
 each channel's equalizer and its Reed-Solomon decoder. The copies abut
-north to south, and each copy's ``chan_id_i`` is strapped to its channel.
+north to south and pass the configuration stream, the scan chains, the
+scan enable and the test mode from copy to copy. Everything else at the
+chip level connects to each copy's west and east pins.
 
-Placement and abutment
-======================
+The figures below are those of run 06's layout: the sign-off command's
+report of run 06, or the project's own checks on run 06's layout and on
+this flow's views of it, as each says. They will be replaced by the
+figures of the release run.
 
-The macro is a rectangle 1.5 times as tall as wide. Every south output
-sits at the same x offset and on the same layer (Metal2) as its north
-input, so a copy's south pins land on the north pins of the copy below
-when the two outlines touch. West and east pins are on Metal3. The clock
-pin ``clk`` is on the west edge at mid height.
+Placement in the column
+=======================
 
-The configuration stream and the scan chains pass through every copy. The
-top of the column takes the chip's configuration stream and scan inputs,
-and the bottom copy's south pins return them. Each copy registers the
-configuration stream once, so a word reaches copy ``c`` (0 at the top)
-``c`` clocks after it enters, and a packet is taken by the copy whose
-channel ID it carries. Each scan chain ends in a lockup latch beside its
-south pin, which gives the next copy half a shift period of hold margin,
-whatever the clock balance between copies.
-
-Timing budgets
-==============
+Every copy is placed in orientation R0. Copy 0 is at the top and copy 3 at
+the bottom, and the outlines abut, so the column pitch is the block's
+height:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - outline of one copy
+     - 971.04 x 1456.56 um
+   * - pitch, copy ``c`` to copy ``c + 1``
+     - 1456.56 um south
+   * - column
+     - 971.04 x 5826.24 um
+   * - layers used inside the outline
+     - Metal1 to TopMetal1
+
+Any other orientation breaks the chain, because the south pins of one copy
+would then not face the north pins of the next at the same offsets.
+
+Each south pin of a copy lies at exactly the x offset of its north partner,
+on Metal2, so the two pin shapes touch on the common edge and no wire is
+needed between them. These 28 pairs meet at every abutment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - South pin of copy ``c``
+     - North pin of copy ``c + 1``
+     - Pairs
+   * - ``cfg_data_o[15:0]``
+     - ``cfg_data_i[15:0]``
+     - 16
+   * - ``cfg_valid_o``, ``cfg_last_o``
+     - ``cfg_valid_i``, ``cfg_last_i``
+     - 2
+   * - ``scan_out_o[7:0]``
+     - ``scan_in_i[7:0]``
+     - 8
+   * - ``scan_en_o``, ``test_mode_o``
+     - ``scan_en_i``, ``test_mode_i``
+     - 2
+
+The LEF abstract of run 06's layout gives the 28 pairs at identical
+offsets (own check ``lef-offsets``). The chip drives the north pins of
+copy 0 and receives the south pins of copy 3. West and east pins are on
+Metal3, and ``clk`` is at mid height on the west edge.
+
+Channel ID
+----------
+
+``chan_id_i`` is a static strap on the west edge. The four copies must be
+strapped to four different values, each copy to its channel, because a
+configuration packet is taken by the copy whose ID its header carries. The
+strap is constrained like the other west inputs, which a tie cell at the
+chip level meets.
+
+Timing across the abutments
+---------------------------
+
+Each copy registers the configuration stream once, so a word reaches copy
+``c`` ``c`` clocks after it enters copy 0. Each scan chain ends in a
+lockup latch beside its south pin, which gives the next copy half a shift
+period of hold margin, whatever the clock balance between copies. Each
+copy holds its own side of an abutment to 3.0 ns from the mean clock
+arrival, so two copies together spend at most 6.0 ns of the 8.26 ns that
+remain of the period after uncertainty.
+
+The column check (``make column``) times a flat netlist of four copies,
+each with its own parasitics, with one clock edge at every ``clk`` pin, the
+block's uncertainty and 5% on-chip variation. A net across an abutment is
+timed as one net, from the driver in copy ``c`` through both copies'
+wiring. On run 06's views every path across the three abutments met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Mode, corner
+     - Paths
+     - Worst setup slack
+     - Worst hold slack
+   * - func, slow
+     - ``cfg_*``
+     - 5.503 ns
+     - 1.227 ns
+   * - func, fast
+     - ``cfg_*``
+     - 7.192 ns
+     - 0.425 ns
+   * - shift, slow
+     - ``scan_*``
+     - 7.657 ns
+     - 10.781 ns
+   * - shift, fast
+     - ``scan_*``
+     - 8.865 ns
+     - 10.283 ns
+
+Paths in the other mode (``scan_*`` in function, ``cfg_*`` in shift) met
+too. The Liberty models give every pair 0.16 to 0.42 ns more setup slack
+and 0.06 to 0.14 ns more hold slack than the column (own check
+``abutment`` on run 06's views), mostly because the models leave the
+on-chip variation to the chip. Without it (``make column
+CHECK_COLUMN_DERATE=0``), the column's setup slack lies
+between 0.17 ns below and 0.09 ns above the models', and its hold slack
+within 0.04 ns of theirs. The column reads less where an ``sg13g2_buf_2``
+drives a long south net, whose slow edge (0.80 ns out of the driver of
+``cfg_data_o[3]`` at the slow corner) a model's single setup value at a
+north pin does not follow. It reads more where an ``sg13g2_buf_1`` drives
+the net, whose delay the slow model counts at the whole net capacitance.
+
+Clock
+=====
+
+``clk`` runs at 117.5 MHz (8.51 ns) in function and 50 MHz (20.0 ns) in
+scan shift. The chip's tree must deliver the same edge to the four copies
+within the skew that its own budget allows, and balance them against the
+equalizers and the Reed-Solomon decoders with these insertions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Mean arrival at the registers
+     - Registers
+     - Macro clock pins
+     - Liberty model, min to max
+   * - slow
+     - 1.810 ns
+     - 1.612 to 1.991 ns
+     - 1.500 to 1.669 ns
+     - 1.367 to 1.852 ns
+   * - typical
+     - 1.159 ns
+     - 1.031 to 1.267 ns
+     - 0.955 to 1.061 ns
+     - 0.885 to 1.190 ns
+   * - fast
+     - 0.797 ns
+     - 0.699 to 0.870 ns
+     - 0.651 to 0.725 ns
+     - 0.623 to 0.844 ns
+
+The mean arrival is the sign-off command's figure of run 06, with the
+mode's derates and an ``sg13g2_buf_8`` driving ``clk``. The register and
+macro columns come from the own check ``clock-tree`` on run 06's layout,
+with the same driver and without derates. The Liberty column is the
+rising-edge insertion that the models of run 06's layout carry, counted
+from the pin with an ideal edge. The skew among flops is 0.379 ns at slow
+and 0.170 ns at fast, within the 0.6 ns allowed.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's registers (table
+above). Every port has a minimum delay of 0: an input must not change
+before that arrival, and the chip's capture of an output may need no hold
+time after it. The chip's side of each path must meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
    * - Ports
-     - Outside delay
-     - Note
-   * - west (``eq_*``, ``chan_id_i``)
+     - Chip's side
+     - Driver at the chip
+     - Load on an output
+   * - west inputs (``eq_*``, ``chan_id_i``)
      - 3.8 ns
-     - from the equalizer
-   * - east (``rs_*``)
+     - ``sg13g2_buf_2`` or stronger
+     - 
+   * - east outputs (``rs_*``)
      - 3.4 ns
-     - to the RS decoder
-   * - east (``bist_*``)
+     - 
+     - 20 fF at most
+   * - BIST inputs and ``bist_dout_o``
      - 4.3 ns
-     - registered at the east edge on both sides
-   * - north and south
+     - ``sg13g2_buf_2`` or stronger
+     - 20 fF at most
+   * - north inputs of copy 0, south outputs of copy 3
      - 3.0 ns
-     - each copy keeps its own path to 3.0 ns, so two abutted copies meet
-       8.26 ns together
+     - ``sg13g2_buf_2`` or stronger
+     - 10 fF at most
+   * - ``rst_ni``
+     - asynchronous
+     - ``sg13g2_buf_2`` or stronger
+     - 
+   * - ``clk``
+     - 
+     - ``sg13g2_buf_8`` or stronger
+     - 
 
-Budgets count from the mean clock arrival at the block's registers. The
-clock insertion from ``clk`` to the registers is at most 2.7 ns at the
-slow corner, with at most 0.6 ns of skew, so the chip's tree can balance
-the four copies against the equalizers and the RS decoders. The Liberty
-models give the insertion of the routed block.
+The block itself allows 5.26 ns outside at the north and south pins,
+because each copy holds its own side to 3.0 ns. The chip's budget at copy
+0 and copy 3 is the customer's 3.0 ns. Inside an abutment no chip budget
+applies.
+
+Reset and test mode
+===================
+
+``rst_ni`` of every copy may come from one chip reset. It is asserted
+asynchronously and released through the block's two-flop synchronizer, and
+a pulse must last at least two clock periods. The first transfer that a
+copy takes is the one sampled at the third rising edge that samples
+``rst_ni`` high. The configuration pass-through flops have no reset, so a copy
+in reset still forwards the stream to the copies below it.
+
+The chip drives ``scan_en_i`` and ``test_mode_i`` of copy 0 only. Each copy
+passes a buffered copy to the next through the abutment, so both settle
+through four copies and are held static within each mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Mode
+     - ``test_mode_i``
+     - ``scan_en_i``
+     - Memories
+   * - function
+     - 0
+     - 0
+     - operated by the decoder
+   * - scan shift
+     - 1
+     - 1
+     - enables held low
+   * - scan capture
+     - 1
+     - 0
+     - enables held low
+   * - BIST
+     - 0
+     - 0
+     - operated through the BIST port
+
+Test mode bypasses the reset synchronizer, so the tester drives every
+flop's reset directly. The eight scan chains enter at copy 0 and leave at
+copy 3. In run 06's layout a copy's chains hold 400 flops each (394 in
+chain 7), so a column chain is 1,600 flops long (1,576 in chain 7) with one
+lockup latch per copy (own check ``scan-shift``).
+
+BIST port
+=========
+
+Each copy has its own BIST port on its east edge, so the chip has four,
+and the copies can be tested at the same time. Every BIST input is
+registered at the east edge. ``test_mode_i`` must be low. The port works
+as the interface description (section BIST) defines it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Action
+   * - ``B``: ``bist_en_i`` sampled high
+     - the decoder stops, and the functional memory enables are low
+   * - ``B + 3`` and later
+     - a request sampled at the pins reaches the macro at the next edge
+   * - ``R``: a read request sampled
+     - its data is on ``bist_dout_o`` after edge ``R + 3``
+   * - ``X``: ``bist_en_i`` sampled low
+     - no later request is forwarded, and the decoder waits for a field
+       sync
+
+``bist_sel_i`` selects ``surv0``, ``surv1`` and ``deint0`` to ``deint2``
+with 0 to 4. ``bist_en_i`` must stay low for at least four clocks between
+two sessions, and a reset ends a session at once.
 
 Power
 =====
 
-The block's VDD and VSS pins are the full-height TopMetal1 straps. The
-block draws nothing on TopMetal2, which belongs to the chip's grid. The
-chip's grid joins the TopMetal1 straps from TopMetal2.
+The block's supply pins are full-height TopMetal1 straps, 2.2 um wide, on
+a 75.6 um pitch: 12 VDD straps from x = 60.38 um and 13 VSS straps from
+x = 22.58 um (left edges, run 06's LEF). The block draws nothing on
+TopMetal2, which belongs to the chip's grid. The chip's grid must join
+every strap from TopMetal2.
 
-Test
-====
+The static drop budget is 3% of the supply on each rail, from the chip's
+supply to every cell. Run 06's sign-off read the block's own share at
+0.149% on VSS (1.79 mV) and 0.0895% on VDD (1.07 mV), with ideal supplies
+on the TopMetal1 pins, at the workload power of 14.8 mW (typical corner).
+This leaves the chip's grid 2.85% on each rail from its supply to the
+straps.
 
-``test_mode_i`` holds every macro's enables low, so scan shift and capture
-never operate a memory. The memories are tested through the BIST port on
-the east edge with ``test_mode_i`` low. The BIST port of each copy is its
-own. The interface description gives the BIST sequence and latencies.
+Keep-outs
+=========
+
+The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline, so
+the chip routes nothing across a copy below TopMetal2. TopMetal2 is free
+over the column for the chip's grid. Nothing may be placed between two
+copies, because their outlines touch.
 
 Hand-off views
 ==============
 
+``make views`` writes under ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Content
+   * - ``tdi.gds``
+     - the layout, with the library and cell dates cleared
+   * - ``tdi.lef``
+     - the abstract, with the whole outline obstructed on the layers used
+   * - ``tdi.v``
+     - the final netlist
+   * - ``tdi_slow.lib``, ``tdi_typ.lib``, ``tdi_fast.lib``
+     - timing models, each written in a session with that corner alone
+   * - ``tdi_slow.spef``, ``tdi_typ.spef``, ``tdi_fast.spef``
+     - parasitics, with the capacitance 12% above and below nominal at
+       slow and fast
+   * - ``constraints/tdi_func.sdc``, ``constraints/tdi_shift.sdc``
+     - the constraints of each mode as plain SDC, with every port, delay
+       and reference pin written out
+   * - ``pin_order.cfg``
+     - the pin order that placed the pins
+
+Two runs of ``make views`` on run 06's layout gave every file byte for
+byte equal. ``make views-commit`` copies the LEF and the three Liberty
+models to ``views/``, and every run of the sign-off command checks that
+the committed copies equal the ones just built, so they must be renewed
+and committed with each new layout. The copies now in ``views/`` are of
+run 06's layout.
+
 In the Liberty models an output pin's capacitance is its net inside the
 block, and the output arcs are indexed by the whole net capacitance, so a
 timer adds the pin's capacitance to the load outside, as OpenSTA does. The
-models carry no on-chip-variation derate; the chip's own derate applies to
-them.
+models carry no on-chip-variation derate. The chip's own derate applies to
+them. Run 06's slow model reads the 38 outputs driven by ``sg13g2_buf_1``
+50 to 68 ps later than the routed block (own check ``liberty-match``).
 
-``make views`` writes the GDS, the LEF abstract, Liberty models at the
-slow, typical and fast corners, the final netlist, SPEF and the SDC of
-both modes under ``build/views``, and the pin-order file
-``flow/pin_order.cfg`` is the one that placed the pins.
+The plain SDC names one register as the reference of every port delay, the
+one nearest the mean clock arrival at all three corners, where a mode file
+takes the one nearest the mean at the corner timed. On run 06's layout the
+plain SDC gives the worst setup and hold slack of the mode files, and
+every port figure, within 0.9 ps in both modes at slow and fast (own check
+``sdc-equivalence``). In function at slow both read +0.1205 ns of setup
+and +0.1506 ns of hold slack. The views' SPEF gives every port path and
+clock pin within 0.1 ps of the sign-off command's extraction at all three
+corners (own check ``port-parasitics``).
