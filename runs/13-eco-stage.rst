@@ -1,6 +1,6 @@
-=========================================
+=====================================
 Run 13: the ECO as a stage of its own
-=========================================
+=====================================
 
 Run 13 is the ECO on the routed database (``flow/eco.tcl``, run by the
 ``eco`` target of ``flow/eco.mk``) as a stage of its own, run once on a

@@ -139,3 +139,12 @@ method) at the end of detailed routing.
      - 0
      - 21,898
      - 416,095
+   * - 14
+     - ``make signoff`` (work tree)
+     - +0.576
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 22,189
+     - 424,372
