@@ -8,10 +8,15 @@ north to south and pass the configuration stream, the scan chains, the
 scan enable and the test mode from copy to copy. Everything else at the
 chip level connects to each copy's west and east pins.
 
-The figures below are those of run 06's layout: the sign-off command's
-report of run 06, or the project's own checks on run 06's layout and on
-this flow's views of it, as each says. They will be replaced by the
-figures of the release run.
+The figures below are those of run 14's layout: the sign-off command's
+report of run 14, or the project's own checks on run 14's layout and on
+this flow's views of it, as each says. Run 14 is not signed off. Its
+sign-off passed every measured item and failed only on bookkeeping: a
+pending row with nothing left under it, and the committed views and
+recorded figures, which were still run 06's. The project's own checks and
+the field run passed on it, apart from ``clock-slew``, which was not
+applicable because no constraint limits the clock slew. The figures will
+be replaced by those of the release run.
 
 Placement in the column
 =======================
@@ -62,10 +67,11 @@ needed between them. These 28 pairs meet at every abutment:
      - ``scan_en_i``, ``test_mode_i``
      - 2
 
-The LEF abstract of run 06's layout gives the 28 pairs at identical
-offsets (own check ``lef-offsets``). The chip drives the north pins of
-copy 0 and receives the south pins of copy 3. West and east pins are on
-Metal3, and ``clk`` is at mid height on the west edge.
+The LEF abstract of run 14's layout has all 196 signal pins on their
+edges and the 28 pairs at identical offsets (own check ``lef-offsets``).
+The chip drives the north pins of copy 0 and receives the south pins of
+copy 3. West and east pins are on Metal3, and ``clk`` is at mid height on
+the west edge.
 
 Channel ID
 ----------
@@ -91,7 +97,7 @@ The column check (``make column``) times a flat netlist of four copies,
 each with its own parasitics, with one clock edge at every ``clk`` pin, the
 block's uncertainty and 5% on-chip variation. A net across an abutment is
 timed as one net, from the driver in copy ``c`` through both copies'
-wiring. On run 06's views every path across the three abutments met:
+wiring. On run 14's views every path across the three abutments met:
 
 .. list-table::
    :header-rows: 1
@@ -103,33 +109,29 @@ wiring. On run 06's views every path across the three abutments met:
      - Worst hold slack
    * - func, slow
      - ``cfg_*``
-     - 5.503 ns
-     - 1.227 ns
+     - 5.461 ns
+     - 1.297 ns
    * - func, fast
      - ``cfg_*``
-     - 7.192 ns
-     - 0.425 ns
+     - 7.150 ns
+     - 0.433 ns
    * - shift, slow
      - ``scan_*``
-     - 7.657 ns
-     - 10.781 ns
+     - 7.833 ns
+     - 10.887 ns
    * - shift, fast
      - ``scan_*``
-     - 8.865 ns
-     - 10.283 ns
+     - 8.934 ns
+     - 10.279 ns
 
 Paths in the other mode (``scan_*`` in function, ``cfg_*`` in shift) met
-too. The Liberty models give every pair 0.16 to 0.42 ns more setup slack
-and 0.06 to 0.14 ns more hold slack than the column (own check
-``abutment`` on run 06's views), mostly because the models leave the
-on-chip variation to the chip. Without it (``make column
-CHECK_COLUMN_DERATE=0``), the column's setup slack lies
-between 0.17 ns below and 0.09 ns above the models', and its hold slack
-within 0.04 ns of theirs. The column reads less where an ``sg13g2_buf_2``
-drives a long south net, whose slow edge (0.80 ns out of the driver of
-``cfg_data_o[3]`` at the slow corner) a model's single setup value at a
-north pin does not follow. It reads more where an ``sg13g2_buf_1`` drives
-the net, whose delay the slow model counts at the whole net capacitance.
+too. The Liberty models give every pair 0.18 to 0.26 ns more setup slack
+and 0.14 to 0.17 ns more hold slack than the column (own check
+``abutment`` on run 14's views), mostly because the models leave the
+on-chip variation to the chip. In run 14 every south output is driven by
+an ``sg13g2_buf_4``. The column without the derate (``make column
+CHECK_COLUMN_DERATE=0``) was not run on run 14's views, so how much of the
+difference the derate accounts for is not measured on this layout.
 
 Clock
 =====
@@ -149,28 +151,28 @@ equalizers and the Reed-Solomon decoders with these insertions:
      - Macro clock pins
      - Liberty model, min to max
    * - slow
-     - 1.810 ns
-     - 1.612 to 1.991 ns
-     - 1.500 to 1.669 ns
-     - 1.367 to 1.852 ns
+     - 1.796 ns
+     - 1.629 to 1.991 ns
+     - 1.456 to 1.570 ns
+     - 1.343 to 1.878 ns
    * - typical
-     - 1.159 ns
-     - 1.031 to 1.267 ns
-     - 0.955 to 1.061 ns
-     - 0.885 to 1.190 ns
+     - 1.153 ns
+     - 1.034 to 1.270 ns
+     - 0.926 to 0.991 ns
+     - 0.870 to 1.214 ns
    * - fast
-     - 0.797 ns
-     - 0.699 to 0.870 ns
-     - 0.651 to 0.725 ns
-     - 0.623 to 0.844 ns
+     - 0.795 ns
+     - 0.710 to 0.874 ns
+     - 0.632 to 0.678 ns
+     - 0.614 to 0.867 ns
 
-The mean arrival is the sign-off command's figure of run 06, with the
+The mean arrival is the sign-off command's figure of run 14, with the
 mode's derates and an ``sg13g2_buf_8`` driving ``clk``. The register and
-macro columns come from the own check ``clock-tree`` on run 06's layout,
+macro columns come from the own check ``clock-tree`` on run 14's layout,
 with the same driver and without derates. The Liberty column is the
-rising-edge insertion that the models of run 06's layout carry, counted
-from the pin with an ideal edge. The skew among flops is 0.379 ns at slow
-and 0.170 ns at fast, within the 0.6 ns allowed.
+rising-edge insertion that the models of run 14's layout carry, counted
+from the pin with an ideal edge. The skew among flops is 0.362 ns at slow
+and 0.164 ns at fast, within the 0.6 ns allowed.
 
 Port budgets
 ============
@@ -218,6 +220,35 @@ because each copy holds its own side to 3.0 ns. The chip's budget at copy
 0 and copy 3 is the customer's 3.0 ns. Inside an abutment no chip budget
 applies.
 
+The block's side of run 14's layout leaves this slack in function mode
+(own check ``port-parasitics``, which reads the same figures from the
+views' SPEF and from the sign-off command's extraction). At the north and
+south pins the slack is counted against the 5.26 ns outside. Shift mode
+leaves more setup slack on every group and the same hold slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Ports
+     - Worst setup slack, slow
+     - Worst hold slack, fast
+   * - west inputs
+     - 2.368 ns (``chan_id_i[1]``)
+     - 0.074 ns (``eq_sym_i[7]``)
+   * - east outputs
+     - 3.684 ns (``rs_byte_o[2]``)
+     - 0.286 ns (``rs_byte_o[5]``)
+   * - BIST inputs and ``bist_dout_o``
+     - 2.421 ns (``bist_men_i``)
+     - 0.070 ns (``bist_bm_i[10]``)
+   * - north inputs
+     - 1.494 ns (``cfg_data_i[10]``)
+     - 0.095 ns (``scan_in_i[7]``)
+   * - south outputs
+     - 1.556 ns (``cfg_data_o[2]``)
+     - 0.168 ns (``cfg_data_o[11]``)
+
 Reset and test mode
 ===================
 
@@ -259,8 +290,8 @@ through four copies and are held static within each mode:
 
 Test mode bypasses the reset synchronizer, so the tester drives every
 flop's reset directly. The eight scan chains enter at copy 0 and leave at
-copy 3. In run 06's layout a copy's chains hold 400 flops each (394 in
-chain 7), so a column chain is 1,600 flops long (1,576 in chain 7) with one
+copy 3. In run 14's layout a copy's chains hold 413 flops each (409 in
+chain 7), so a column chain is 1,652 flops long (1,636 in chain 7) with one
 lockup latch per copy (own check ``scan-shift``).
 
 BIST port
@@ -296,14 +327,14 @@ Power
 
 The block's supply pins are full-height TopMetal1 straps, 2.2 um wide, on
 a 75.6 um pitch: 12 VDD straps from x = 60.38 um and 13 VSS straps from
-x = 22.58 um (left edges, run 06's LEF). The block draws nothing on
+x = 22.58 um (left edges, run 14's LEF). The block draws nothing on
 TopMetal2, which belongs to the chip's grid. The chip's grid must join
 every strap from TopMetal2.
 
 The static drop budget is 3% of the supply on each rail, from the chip's
-supply to every cell. Run 06's sign-off read the block's own share at
-0.149% on VSS (1.79 mV) and 0.0895% on VDD (1.07 mV), with ideal supplies
-on the TopMetal1 pins, at the workload power of 14.8 mW (typical corner).
+supply to every cell. Run 14's sign-off read the block's own share at
+0.152% on VSS (1.82 mV) and 0.140% on VDD (1.68 mV), with ideal supplies
+on the TopMetal1 pins, at the workload power of 15.2 mW (typical corner).
 This leaves the chip's grid 2.85% on each rail from its supply to the
 straps.
 
@@ -312,8 +343,9 @@ Keep-outs
 
 The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline, so
 the chip routes nothing across a copy below TopMetal2. TopMetal2 is free
-over the column for the chip's grid. Nothing may be placed between two
-copies, because their outlines touch.
+over the column for the chip's grid, and run 14's GDS has no shape on it
+(own check ``no-topmetal2``). Nothing may be placed between two copies,
+because their outlines touch.
 
 Hand-off views
 ==============
@@ -344,25 +376,29 @@ Hand-off views
      - the pin order that placed the pins
 
 Two runs of ``make views`` on run 06's layout gave every file byte for
-byte equal. ``make views-commit`` copies the LEF and the three Liberty
-models to ``views/``, and every run of the sign-off command checks that
-the committed copies equal the ones just built, so they must be renewed
-and committed with each new layout. The copies now in ``views/`` are of
-run 06's layout.
+byte equal. This was not repeated on run 14's layout. ``make
+views-commit`` copies the LEF and the three Liberty models to ``views/``,
+and every run of the sign-off command checks that the committed copies
+equal the ones just built, so they must be renewed and committed with each
+new layout. The copies now in ``views/`` are of run 14's layout and equal
+its build byte for byte.
 
 In the Liberty models an output pin's capacitance is its net inside the
 block, and the output arcs are indexed by the whole net capacitance, so a
 timer adds the pin's capacitance to the load outside, as OpenSTA does. The
 models carry no on-chip-variation derate. The chip's own derate applies to
-them. Run 06's slow model reads the 38 outputs driven by ``sg13g2_buf_1``
-50 to 68 ps later than the routed block (own check ``liberty-match``).
+them. Every figure of run 14's models lies within 35 ps of the routed
+block at all three corners (own check ``liberty-match``). The largest
+differences are at fast, where the model reads the ten ``rs_*`` outputs 32
+to 35 ps late, and at slow, where it reads the setup of ``bist_en_i`` 26 ps
+high.
 
 The plain SDC names one register as the reference of every port delay, the
 one nearest the mean clock arrival at all three corners, where a mode file
-takes the one nearest the mean at the corner timed. On run 06's layout the
+takes the one nearest the mean at the corner timed. On run 14's layout the
 plain SDC gives the worst setup and hold slack of the mode files, and
 every port figure, within 0.9 ps in both modes at slow and fast (own check
-``sdc-equivalence``). In function at slow both read +0.1205 ns of setup
-and +0.1506 ns of hold slack. The views' SPEF gives every port path and
+``sdc-equivalence``). In function at slow both read +0.5764 ns of setup
+and +0.2235 ns of hold slack. The views' SPEF gives every port path and
 clock pin within 0.1 ps of the sign-off command's extraction at all three
-corners (own check ``port-parasitics``).
+corners (own check ``port-parasitics`` on run 14's layout).

@@ -92,12 +92,13 @@ and abutment had also run before the sign-off command on the same views:
 
 .. code-block:: text
 
-   liberty-match PASS: 315 figures within 50 ps          (slow, typ and fast; worst 26 ps, bist_en_i setup at slow)
+   liberty-match PASS: 315 figures within 50 ps          (slow, typ and fast; worst 35 ps, rs_* outputs at fast)
    lef-offsets PASS: 196 signal pins on their edges, 28 north and south pairs at equal offsets
    abutment PASS: 26 registered pairs
 
 With the platform's cell Liberty in the check, as in the views, the worst
-difference is 26 ps. With the kit's later revision, which the check read
+difference is 26 ps at slow (``bist_en_i`` setup) and 35 ps at fast
+(``rs_byte_o[1]``, ``rs_valid_o`` and two more). With the kit's later revision, which the check read
 until commit 8db052b, run 06's layout read up to 60 ps apart at every
 corner.
 
