@@ -127,11 +127,14 @@ wiring. On run 14's views every path across the three abutments met:
 Paths in the other mode (``scan_*`` in function, ``cfg_*`` in shift) met
 too. The Liberty models give every pair 0.18 to 0.26 ns more setup slack
 and 0.14 to 0.17 ns more hold slack than the column (own check
-``abutment`` on run 14's views), mostly because the models leave the
-on-chip variation to the chip. In run 14 every south output is driven by
-an ``sg13g2_buf_4``. The column without the derate (``make column
-CHECK_COLUMN_DERATE=0``) was not run on run 14's views, so how much of the
-difference the derate accounts for is not measured on this layout.
+``abutment`` on run 14's views). The models carry no on-chip-variation
+derate, which the chip applies itself. Timed without the derate (``make
+column CHECK_COLUMN_DERATE=0`` on run 14's views), the column's setup slack
+lies 8 ps below to 52 ps above the models', and its hold slack 41 to 56 ps
+below them. The hold difference is the 0.05 ns hold uncertainty, which the
+column's mode files apply and the abutment check leaves to the chip. The
+one setup figure past 50 ps is ``scan_out_o[0]`` in shift mode (52 ps),
+whose cause was not looked into.
 
 Clock
 =====
