@@ -73,7 +73,11 @@ ci: model-check vectors-check verify place early check-floorplan
 # the whole flow, the sign-off command, then the project's own checks and the field run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_ARGS ?=
+# the port-parasitics check compares the views with the sign-off command's extraction. it reads
+# that from a run of the parasitics group alone, in a folder outside build/signoff, which the
+# planted faults' copies of the build also carry.
 signoff: views
+	signoff run signoff/tdi.toml -j $(SIGNOFF_JOBS) --only parasitics --out build/port_signoff
 	signoff run signoff/tdi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tdi; status=$$?; \
 	$(MAKE) -k own-checks bench-field || status=1; \
 	exit $$status
