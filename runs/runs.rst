@@ -148,3 +148,12 @@ method) at the end of detailed routing.
      - 0
      - 22,189
      - 424,372
+   * - 15
+     - release 1.0, ``make signoff`` with ``--release``
+     - +0.576
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 22,189
+     - 424,372

@@ -11,71 +11,89 @@ configuration packet stream and eight scan chains pass from its north edge
 to its south edge at identical offsets, so copies abut and chain. Five
 512x32 SRAMs hold the survivors and the 52-branch byte deinterleaver.
 
-![routed layout of run 06](runs/tdi_layout.png)
+![routed layout of run 15](runs/tdi_layout.png)
 
-## Targets and results
+## Release 1.0
 
-Figures are from run 06: one `make signoff` in a clean clone of commit
-842cec4 (RTL of commit 128ce51), which rebuilt the layout of runs 03 and
-04 exactly, unless a row says otherwise. The design is **not signed off**:
-the sign-off command's verdict was SIGNOFF OPEN, with 28 checks passing and
-`electrical` open on three SRAM input slews, which stand in
-`signoff/pending`.
+Release 1.0 is commit de357c1. Its figures come from run 15 (record in
+runs/15-release-1.0.rst): a clean clone of commit 221a5d4, beside the
+locked limits, in which `make signoff` rebuilt the layout from the RTL with
+an empty `build/`. The sign-off figures were recorded by a run of their own
+on that build (`signoff run --record`, SIGNOFF PASS). The clone then moved
+to de357c1, which changes no file that a flow stage reads, and
+`make signoff SIGNOFF_ARGS=--release` ran the sign-off command with the
+release bars, the own checks and the field run on the same layout.
+The sign-off command's verdict was **SIGNOFF FAIL**, so the design is
+**not signed off**: 31 checks passed, lock, rebuilt views and the record
+among them, and `faults` failed on one of the project's own planted faults
+(below). Every check of the design itself passed, as did the own checks and
+the field run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV | +0.121 ns | 06 |
-| Hold, fast | 0.05 ns uncertainty | +0.019 ns | 06 |
-| Scan shift | 20.0 ns | setup +2.82 ns, hold +0.051 ns | 04 |
-| Clock insertion, slow | at most 2.7 ns | 1.612 to 1.991 ns at every register and macro clock pin | own check, 06 |
-| Flip-flop skew | at most 0.6 ns | 0.379 ns at slow, 0.170 ns at fast | own check, 06 |
-| Port budgets | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes (sdc, slack, clocks pass) | 06 |
-| Abutment of two copies | 8.26 ns | worst 2.57 ns, hold margin at least 0.53 ns | own check, this flow's views of run 06's layout |
-| Slew, capacitance, fanout | Liberty and fanout 8 | 3 SRAM pins over at slow, worst 0.752 ns against 0.5952 ns (pending) | 06 |
-| Static IR drop | at most 3% per rail | 0.149% (1.79 mV) | 04 |
-| DRC, LVS, antennas | clean | clean | 06 |
-| Outline | 1.5 times as tall as wide, 53% | 971.04 x 1456.56 um, 53.3% at floorplan, 59.7% routed | 01, 06 |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, 06 |
-| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, 06 views |
-| Liberty against layout | within 50 ps | inputs and insertion within 50 ps; 38 outputs driven by sg13g2_buf_1 read 50 to 68 ps late at slow (pending) | own check, this flow's views of run 06's layout |
-| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | 06 |
-| Function | bit-exact to the model | 10 bench runs, gate-level runs and the field run pass | 06 |
-| Cells | 60,000 ceiling | 17,566 synthesized, 21,820 placed | 06 |
-| Mutants, coverage | 85% and 70%, 90% | 90% and 90%, 99.6% lines and 98.75% branches | 04 |
-| Power on the workload | | 14.8 mW | 06 |
+| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV | +0.576 ns | sign-off, run 15 |
+| Hold, func, fast | 0.05 ns uncertainty | +0.069 ns | sign-off, run 15 |
+| Scan shift, slow and fast | 20.0 ns | setup +2.678 ns, hold +0.070 ns | sign-off, run 15 |
+| Clock insertion, slow | at most 2.7 ns | 1.629 to 1.991 ns at every register | own check, run 15 |
+| Register skew | at most 0.6 ns | 0.362 ns at slow, 0.164 ns at fast | own check, run 15 |
+| Clock slew at registers, typical | at most 150 ps | 80 ps | sign-off, run 15 |
+| Port budgets and port skew | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes, port skew 0.120 ns | sign-off, run 15 |
+| Slew, capacitance, fanout | Liberty and fanout 8 | every pin within; worst SRAM input 0.442 ns against 0.5952 ns | sign-off, run 15 |
+| Static IR drop | at most 3% per rail | 0.152% (1.82 mV) on VSS | sign-off, run 15 |
+| DRC, LVS, antennas | clean | clean | sign-off, run 15 |
+| Outline | 971.04 x 1456.56 um, frozen | 971.04 x 1456.56 um, 60.4% routed | sign-off, run 15 |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, run 15 |
+| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, run 15 |
+| Liberty against layout | within 50 ps | 315 figures at each corner, worst 35 ps (rs_* outputs at fast) | own check, run 15 |
+| Four copies in a column | every abutment path met | worst setup 2.09 ns (func, slow), hold 0.43 ns (fast) | own check, run 15 |
+| Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 15 |
+| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 15 |
+| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the final netlist | sign-off, field runs, run 15 |
+| Cells | 36,000 planned | 17,557 synthesized, 22,189 placed | sign-off, run 15 |
+| Mutants, coverage | 85% and 70%, 90% | 90% and 90%, 99.6% lines and 98.8% branches | sign-off, run 15 |
+| Power on the workload | | 15.2 mW at typical | sign-off, run 15 |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL at full size
-(frozen at commit 128ce51), the testbench, the constraints of both modes,
-the flow to GDS with scan, clock tree and power grid, the hand-off views
-(`make views`), one `make signoff` from a clean checkout to a verdict
-(run 06), and 28 of the sign-off command's 29 applicable checks on its
-layout.
+Closed in run 15: setup, hold, scan, clocks, port budgets, slew,
+capacitance and fanout at every corner, DRC, LVS, antennas, IR drop,
+equivalence, crossings, the bench and its gate-level runs, coverage and
+mutants, the committed views against the rebuilt ones, the record, and
+every own check: scan shift, X after reset, clock tree, abutment, LEF
+offsets, TopMetal2, Liberty match at three corners, port parasitics, the
+plain SDC against the mode files, and four copies in a column.
 
-Open, each with its figure in `signoff/pending`:
+Open, in `signoff/pending`:
 
-- `electrical`: three SRAM input pins over their 0.5952 ns slew limit at
-  the slow corner, on nets that run over the macro column.
-- `liberty-match` (own check): the slow view reads outputs driven by
-  `sg13g2_buf_1` 50 to 68 ps later than the routed block.
+- `tdi:faults:port_net_resistance_in_views`: the planted fault of the
+  port-parasitics check. Inside the sign-off command's copy of the project
+  the check fails without the fault, although the files that it reads are
+  listed under `needs` and it passes in the build itself. The cause was
+  not found.
 
-Both have a fix in `flow/eco.tcl`, an ECO on the routed database that
-buffers the SRAM inputs whose slew comes near the limit and puts a
-`sg13g2_buf_4` after each `sg13g2_buf_1` output driver (runs 07 to 11).
-In run 11 (clean `make signoff` of commit 47619f1) it fixed every slew,
-the Liberty match passed at all three corners, and sign-off read setup
-+0.344 ns and hold +0.040 ns, but the router's
-runs in the same session left 22,637 minimum-area and spacing violations
-(routing and drc failed). The flow does not run the ECO until that is
-solved. Its other stages are those of run 06 (commit 842cec4); this
-commit's `make signoff` has not been run as a whole. The Liberty and
-abutment rows above come from this commit's `flow/views.tcl` and checks on
-run 06's database.
+Also not done or noticed:
 
-The field run (`make bench-field`) passed on the RTL and has not been run
-on a netlist. The bench took 49 s in run 06, over the sign-off command's
-40 s note.
+- The release run was not one invocation. With `--release --record`
+  together the sign-off command refused to run, so the record came from a
+  sign-off run of its own on the clean build, and two later commits (the
+  record, then the planted-fault fixes) ran `make signoff --release` on that
+  same build, with every flow stage unchanged. The record of run 15 gives
+  the sequence.
+
+- The field run on the final netlist (`make bench-field-netlist`) takes an
+  hour of simulation, so it is not part of `make signoff`. It passed on the
+  release netlist of run 15 (1,833,690 clocks, 3,775 s of simulation) and
+  on run 12's.
+- The bench's runs took 33.8 s of simulation together in a loaded bench
+  run of this tree, under the sign-off command's 40 s note. Shortening them
+  cut the epoch after a restart in the framing, reset and enable runs, so
+  only the BIST run checks an exact byte count after a restart.
+- Copy 0 of the phase select also drives the twelve row enables and is the
+  worst of the eight (+0.576 ns). The next path ends on a `sg13g2_nor2_1`
+  that drives 78 fF at 1.0 ns of slew ahead of the store's write mux.
+- The ECO stage buffered two SRAM enables (`A_BIST_EN` of surv0,
+  `A_BIST_MEN` of deint0) that the placement rule missed, because their
+  test-mode gates sit beside the macro.
 
 ## Using it
 
@@ -92,11 +110,14 @@ database, and the floorplan check.
 |---|---|
 | `make vectors` | regenerates tests/cases from the model |
 | `make bench` | lock, design and the ten bench runs through sign-off |
-| `make bench-field` | the field-crossing run (1.8 million clocks), outside the bench's time budget |
+| `make bench-field` | the field-crossing run (1.8 million clocks) on the RTL |
+| `make bench-field-netlist` | the same run on the final netlist, about an hour |
 | `make place` | synthesis, floorplan, scan, power grid and global placement into build/flow |
-| `make views` | the flow to GDS and the hand-off views in build/views |
+| `make eco` | the flow to GDS and the ECO stage on the final database (the `eco` variant) |
+| `make views` | the hand-off views in build/views: GDS, LEF, netlist, SPEF and Liberty at three corners, plain SDC for each mode |
+| `make views-commit` | copies the LEF and Liberty views into views/, which a release run compares |
 | `make own-checks` | the project's own checks (scripts/checks.mk) |
-| `make signoff` | the whole flow, the sign-off command, the own checks and the field run |
+| `make signoff` | the whole flow, the sign-off command, the own checks and the field run on the RTL |
 
 ## Tools
 
@@ -109,7 +130,8 @@ Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in
 
 - doc/spec.rst: the specification, with floorplan and clocking
 - doc/interface.rst: ports, register, resets, BIST and scan
-- doc/integration.rst: integration notes
+- doc/integration.rst: integration notes for the column
 - doc/design_review.rst: the review table
 - doc/verification.rst: model, vectors and testbench runs
+- views/: the committed LEF and Liberty views of release 1.0 (generated by `make views`)
 - runs/: the run table and records
