@@ -74,10 +74,14 @@ ci: model-check vectors-check verify place early check-floorplan
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_ARGS ?=
 # the port-parasitics check compares the views with the sign-off command's extraction. it reads
-# that from a run of the parasitics group alone, in a folder outside build/signoff, which the
-# planted faults' copies of the build also carry.
+# that from a run of the parasitics group alone, copied out of that run's folder: the sign-off
+# command's copy of the project for a planted fault keeps only report.json of a folder that holds
+# one (seen in a run of the faults group on release 1.0's build), so the check reads its own copy.
 signoff: views
 	signoff run signoff/tdi.toml -j $(SIGNOFF_JOBS) --only parasitics --out build/port_signoff
+	rm -rf build/signoff_extraction && mkdir -p build/signoff_extraction/layout build/signoff_extraction/parasitics
+	cp build/port_signoff/layout/final.odb build/signoff_extraction/layout/
+	cp build/port_signoff/parasitics/*.spef build/signoff_extraction/parasitics/
 	signoff run signoff/tdi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tdi; status=$$?; \
 	$(MAKE) -k own-checks bench-field || status=1; \
 	exit $$status

@@ -71,8 +71,15 @@ the one miss is the planted fault of the project's own port-parasitics
 check, whose clean run fails inside the sign-off command's copy of the
 project although every file it reads is listed under ``needs`` and the
 check passes in the build itself. Its log lay in the copy, which the
-command removes, and the cause was not found in this session. It stands in
+command removes, and the cause was not found in this session. It stood in
 ``signoff/pending``.
+
+Later finding (run of the faults group alone on this build, the next
+session): the sign-off command's copy of the project for a fault holds only
+``report.json`` of ``build/port_signoff``, a folder with a report of its
+own, and none of its layout or SPEF, although ``needs`` names them. The
+next commit copies them to ``build/signoff_extraction`` for the check; with
+that, the same trial passed the fault and its clean run.
 
 .. list-table::
    :header-rows: 1

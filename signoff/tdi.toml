@@ -118,9 +118,9 @@ build = "python3 scripts/faults/plant.py spef build/views/tdi_slow.spef rs_valid
 command = "make port-parasitics"
 says = "port-parasitics FAIL"
 needs = ["build/flow/results/ihp-sg13g2/tdi/eco/6_final.odb", "build/views/tdi_slow.spef", "build/views/tdi_typ.spef",
-         "build/views/tdi_fast.spef", "build/port_signoff/layout/final.odb",
-         "build/port_signoff/parasitics/slow_1p08V_125C.spef", "build/port_signoff/parasitics/typ_1p20V_25C.spef",
-         "build/port_signoff/parasitics/fast_1p32V_m40C.spef"]
+         "build/views/tdi_fast.spef", "build/signoff_extraction/layout/final.odb",
+         "build/signoff_extraction/parasitics/slow_1p08V_125C.spef", "build/signoff_extraction/parasitics/typ_1p20V_25C.spef",
+         "build/signoff_extraction/parasitics/fast_1p32V_m40C.spef"]
 release = true
 
 [[fault]]

@@ -63,13 +63,19 @@ every own check: scan shift, X after reset, clock tree, abutment, LEF
 offsets, TopMetal2, Liberty match at three corners, port parasitics, the
 plain SDC against the mode files, and four copies in a column.
 
-Open, in `signoff/pending`:
+Open after run 15, and fixed at the commit after release 1.0:
 
-- `tdi:faults:port_net_resistance_in_views`: the planted fault of the
-  port-parasitics check. Inside the sign-off command's copy of the project
-  the check fails without the fault, although the files that it reads are
-  listed under `needs` and it passes in the build itself. The cause was
-  not found.
+- `tdi:faults:port_net_resistance_in_views`, the planted fault of the
+  port-parasitics check, whose clean run failed inside the sign-off
+  command's copy of the project. Cause: that copy keeps only `report.json`
+  of a folder that holds one, so the layout and SPEF in
+  `build/port_signoff` were missing there although `needs` listed them. The
+  check now reads its own copy of them in `build/signoff_extraction`, which
+  `make signoff` writes. With that change a run of the faults group alone
+  on run 15's build passed all eight faults it planted, this one among them
+  (marked for every run in that uncommitted trial, since the group alone
+  leaves release faults out). The row is gone from `signoff/pending`; a
+  release run of this commit is still to show it.
 
 Also not done or noticed:
 
