@@ -8,15 +8,11 @@ north to south and pass the configuration stream, the scan chains, the
 scan enable and the test mode from copy to copy. Everything else at the
 chip level connects to each copy's west and east pins.
 
-The figures below are those of run 14's layout: the sign-off command's
-report of run 14, or the project's own checks on run 14's layout and on
-this flow's views of it, as each says. Run 14 is not signed off. Its
-sign-off passed every measured item and failed only on bookkeeping: a
-pending row with nothing left under it, and the committed views and
-recorded figures, which were still run 06's. The project's own checks and
-the field run passed on it, apart from ``clock-slew``, which was not
-applicable because no constraint limits the clock slew. The figures will
-be replaced by those of the release run.
+The figures below are those of run 16, the release run of release 1.1,
+which is signed off: the sign-off command's report of run 16, or the
+project's own checks on run 16's layout and on this flow's views of it,
+as each says. Run 16's layout and views equal those of runs 14 and 15
+file for file, and so do its figures.
 
 Placement in the column
 =======================
@@ -67,7 +63,7 @@ needed between them. These 28 pairs meet at every abutment:
      - ``scan_en_i``, ``test_mode_i``
      - 2
 
-The LEF abstract of run 14's layout has all 196 signal pins on their
+The LEF abstract of run 16's layout has all 196 signal pins on their
 edges and the 28 pairs at identical offsets (own check ``lef-offsets``).
 The chip drives the north pins of copy 0 and receives the south pins of
 copy 3. West and east pins are on Metal3, and ``clk`` is at mid height on
@@ -97,7 +93,7 @@ The column check (``make column``) times a flat netlist of four copies,
 each with its own parasitics, with one clock edge at every ``clk`` pin, the
 block's uncertainty and 5% on-chip variation. A net across an abutment is
 timed as one net, from the driver in copy ``c`` through both copies'
-wiring. On run 14's views every path across the three abutments met:
+wiring. On run 16's views every path across the three abutments met:
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +123,9 @@ wiring. On run 14's views every path across the three abutments met:
 Paths in the other mode (``scan_*`` in function, ``cfg_*`` in shift) met
 too. The Liberty models give every pair 0.18 to 0.26 ns more setup slack
 and 0.14 to 0.17 ns more hold slack than the column (own check
-``abutment`` on run 14's views). The models carry no on-chip-variation
+``abutment`` on run 16's views). The models carry no on-chip-variation
 derate, which the chip applies itself. Timed without the derate (``make
-column CHECK_COLUMN_DERATE=0`` on run 14's views), the column's setup slack
+column CHECK_COLUMN_DERATE=0`` on run 16's views), the column's setup slack
 lies 8 ps below to 52 ps above the models', and its hold slack 41 to 56 ps
 below them. The hold difference is the 0.05 ns hold uncertainty, which the
 column's mode files apply and the abutment check leaves to the chip. The
@@ -169,11 +165,11 @@ equalizers and the Reed-Solomon decoders with these insertions:
      - 0.632 to 0.678 ns
      - 0.614 to 0.867 ns
 
-The mean arrival is the sign-off command's figure of run 14, with the
+The mean arrival is the sign-off command's figure of run 16, with the
 mode's derates and an ``sg13g2_buf_8`` driving ``clk``. The register and
-macro columns come from the own check ``clock-tree`` on run 14's layout,
+macro columns come from the own check ``clock-tree`` on run 16's layout,
 with the same driver and without derates. The Liberty column is the
-rising-edge insertion that the models of run 14's layout carry, counted
+rising-edge insertion that the models of run 16's layout carry, counted
 from the pin with an ideal edge. The skew among flops is 0.362 ns at slow
 and 0.164 ns at fast, within the 0.6 ns allowed.
 
@@ -223,7 +219,7 @@ because each copy holds its own side to 3.0 ns. The chip's budget at copy
 0 and copy 3 is the customer's 3.0 ns. Inside an abutment no chip budget
 applies.
 
-The block's side of run 14's layout leaves this slack in function mode
+The block's side of run 16's layout leaves this slack in function mode
 (own check ``port-parasitics``, which reads the same figures from the
 views' SPEF and from the sign-off command's extraction). At the north and
 south pins the slack is counted against the 5.26 ns outside. Shift mode
@@ -293,7 +289,7 @@ through four copies and are held static within each mode:
 
 Test mode bypasses the reset synchronizer, so the tester drives every
 flop's reset directly. The eight scan chains enter at copy 0 and leave at
-copy 3. In run 14's layout a copy's chains hold 413 flops each (409 in
+copy 3. In run 16's layout a copy's chains hold 413 flops each (409 in
 chain 7), so a column chain is 1,652 flops long (1,636 in chain 7) with one
 lockup latch per copy (own check ``scan-shift``).
 
@@ -330,7 +326,7 @@ Power
 
 The block's supply pins are full-height TopMetal1 straps, 2.2 um wide, on
 a 75.6 um pitch: 12 VDD straps from x = 60.38 um and 13 VSS straps from
-x = 22.58 um (left edges, run 14's LEF). The block draws nothing on
+x = 22.58 um (left edges, run 16's LEF). The block draws nothing on
 TopMetal2, which belongs to the chip's grid. The chip's grid must join
 every strap from TopMetal2.
 
@@ -346,7 +342,7 @@ Keep-outs
 
 The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline, so
 the chip routes nothing across a copy below TopMetal2. TopMetal2 is free
-over the column for the chip's grid, and run 14's GDS has no shape on it
+over the column for the chip's grid, and run 16's GDS has no shape on it
 (own check ``no-topmetal2``). Nothing may be placed between two copies,
 because their outlines touch.
 
@@ -379,18 +375,20 @@ Hand-off views
      - the pin order that placed the pins
 
 Two runs of ``make views`` on run 06's layout gave every file byte for
-byte equal. This was not repeated on run 14's layout. ``make
-views-commit`` copies the LEF and the three Liberty models to ``views/``,
-and every run of the sign-off command checks that the committed copies
-equal the ones just built, so they must be renewed and committed with each
-new layout. The copies now in ``views/`` are of run 14's layout and equal
-its build byte for byte.
+byte equal. Runs 15 and 16, each of which rebuilt the layout from an empty
+``build/``, gave every file in ``build/views`` byte for byte equal too
+(the GDS with its dates cleared). ``make views-commit`` copies the LEF and
+the three Liberty models to ``views/``, and every run of the sign-off
+command checks that the committed copies equal the ones just built, so
+they must be renewed and committed with each new layout. The copies now in
+``views/`` were committed from run 14's layout and equal run 16's build
+byte for byte (``rebuilt`` in run 16).
 
 In the Liberty models an output pin's capacitance is its net inside the
 block, and the output arcs are indexed by the whole net capacitance, so a
 timer adds the pin's capacitance to the load outside, as OpenSTA does. The
 models carry no on-chip-variation derate. The chip's own derate applies to
-them. Every figure of run 14's models lies within 35 ps of the routed
+them. Every figure of run 16's models lies within 35 ps of the routed
 block at all three corners (own check ``liberty-match``). The largest
 differences are at fast, where the model reads the ten ``rs_*`` outputs 32
 to 35 ps late, and at slow, where it reads the setup of ``bist_en_i`` 26 ps
@@ -398,10 +396,10 @@ high.
 
 The plain SDC names one register as the reference of every port delay, the
 one nearest the mean clock arrival at all three corners, where a mode file
-takes the one nearest the mean at the corner timed. On run 14's layout the
+takes the one nearest the mean at the corner timed. On run 16's layout the
 plain SDC gives the worst setup and hold slack of the mode files, and
 every port figure, within 0.9 ps in both modes at slow and fast (own check
 ``sdc-equivalence``). In function at slow both read +0.5764 ns of setup
 and +0.2235 ns of hold slack. The views' SPEF gives every port path and
 clock pin within 0.1 ps of the sign-off command's extraction at all three
-corners (own check ``port-parasitics`` on run 14's layout).
+corners (own check ``port-parasitics`` on run 16's layout).

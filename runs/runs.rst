@@ -157,3 +157,12 @@ method) at the end of detailed routing.
      - 0
      - 22,189
      - 424,372
+   * - 16
+     - release 1.1, ``make signoff`` with ``--release`` (SIGNOFF PASS)
+     - +0.576
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 22,189
+     - 424,372

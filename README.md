@@ -11,95 +11,92 @@ configuration packet stream and eight scan chains pass from its north edge
 to its south edge at identical offsets, so copies abut and chain. Five
 512x32 SRAMs hold the survivors and the 52-branch byte deinterleaver.
 
-![routed layout of run 15](runs/tdi_layout.png)
+![routed layout of release 1.1 (run 16)](runs/tdi_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit de357c1. Its figures come from run 15 (record in
-runs/15-release-1.0.rst): a clean clone of commit 221a5d4, beside the
-locked limits, in which `make signoff` rebuilt the layout from the RTL with
-an empty `build/`. The sign-off figures were recorded by a run of their own
-on that build (`signoff run --record`, SIGNOFF PASS). The clone then moved
-to de357c1, which changes no file that a flow stage reads, and
-`make signoff SIGNOFF_ARGS=--release` ran the sign-off command with the
-release bars, the own checks and the field run on the same layout.
-The sign-off command's verdict was **SIGNOFF FAIL**, so the design is
-**not signed off**: 31 checks passed, lock, rebuilt views and the record
-among them, and `faults` failed on one of the project's own planted faults
-(below). Every check of the design itself passed, as did the own checks and
-the field run.
+Release 1.1 is commit 18a78e2, and it is **signed off**: its release run
+(run 16, record in runs/16-release-1.1.rst) ended in **SIGNOFF PASS** with
+the release bars, 32 checks passed and none open (frozen and levels not
+applicable). A clean clone of 18a78e2 beside the locked limits, with an
+empty `build/`, ran one `make signoff SIGNOFF_ARGS=--release`: the layout
+rebuilt from the RTL, the views, the sign-off command, the project's own
+checks and the field run on the RTL, all passing (145 minutes, exit 0).
+The field run on the release netlist ran beside it, outside `make signoff`,
+and passed (below). Every figure in the table comes from run 16.
+
+Release 1.1 replaces release 1.0 (commit de357c1, run 15), whose sign-off
+failed one planted fault of the project's own port-parasitics check. The
+layout, the views and every sign-off figure of the two releases are equal.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV | +0.576 ns | sign-off, run 15 |
-| Hold, func, fast | 0.05 ns uncertainty | +0.069 ns | sign-off, run 15 |
-| Scan shift, slow and fast | 20.0 ns | setup +2.678 ns, hold +0.070 ns | sign-off, run 15 |
-| Clock insertion, slow | at most 2.7 ns | 1.629 to 1.991 ns at every register | own check, run 15 |
-| Register skew | at most 0.6 ns | 0.362 ns at slow, 0.164 ns at fast | own check, run 15 |
-| Clock slew at registers, typical | at most 150 ps | 80 ps | sign-off, run 15 |
-| Port budgets and port skew | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes, port skew 0.120 ns | sign-off, run 15 |
-| Slew, capacitance, fanout | Liberty and fanout 8 | every pin within; worst SRAM input 0.442 ns against 0.5952 ns | sign-off, run 15 |
-| Static IR drop | at most 3% per rail | 0.152% (1.82 mV) on VSS | sign-off, run 15 |
-| DRC, LVS, antennas | clean | clean | sign-off, run 15 |
-| Outline | 971.04 x 1456.56 um, frozen | 971.04 x 1456.56 um, 60.4% routed | sign-off, run 15 |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, run 15 |
-| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, run 15 |
-| Liberty against layout | within 50 ps | 315 figures at each corner, worst 35 ps (rs_* outputs at fast) | own check, run 15 |
-| Four copies in a column | every abutment path met | worst setup 2.09 ns (func, slow), hold 0.43 ns (fast) | own check, run 15 |
-| Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 15 |
-| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 15 |
-| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the final netlist | sign-off, field runs, run 15 |
-| Cells | 36,000 planned | 17,557 synthesized, 22,189 placed | sign-off, run 15 |
-| Mutants, coverage | 85% and 70%, 90% | 90% and 90%, 99.6% lines and 98.8% branches | sign-off, run 15 |
-| Power on the workload | | 15.2 mW at typical | sign-off, run 15 |
+| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV | +0.576 ns | sign-off, run 16 |
+| Hold, func, fast | 0.05 ns uncertainty | +0.069 ns | sign-off, run 16 |
+| Scan shift, slow and fast | 20.0 ns | setup +2.678 ns, hold +0.070 ns | sign-off, run 16 |
+| Clock insertion, slow | at most 2.7 ns | 1.629 to 1.991 ns at every register | own check, run 16 |
+| Register skew | at most 0.6 ns | 0.362 ns at slow, 0.164 ns at fast | own check, run 16 |
+| Clock slew at registers, typical | at most 150 ps | 80 ps | sign-off, run 16 |
+| Port budgets and port skew | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes, port skew 0.120 ns | sign-off, run 16 |
+| Slew, capacitance, fanout | Liberty and fanout 8 | every pin within; worst SRAM input 0.442 ns against 0.5952 ns | sign-off, run 16 |
+| Static IR drop | at most 3% per rail | 0.152% (1.82 mV) on VSS | sign-off, run 16 |
+| DRC, LVS, antennas | clean | clean | sign-off, run 16 |
+| Outline | 971.04 x 1456.56 um, frozen | 971.04 x 1456.56 um, 60.4% routed | sign-off, run 16 |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, run 16 |
+| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, run 16 |
+| Liberty against layout | within 50 ps | 315 figures at each corner, worst 35 ps (rs_* outputs at fast) | own check, run 16 |
+| Four copies in a column | every abutment path met | worst setup 2.09 ns (func, slow), hold 0.43 ns (fast) | own check, run 16 |
+| Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 16 |
+| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 16 |
+| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the final netlist | sign-off, field runs, run 16 |
+| Cells | 36,000 planned | 17,557 synthesized, 22,189 placed | sign-off, run 16 |
+| Mutants, coverage | 85% and 70%, 90% | 90% and 90%, 99.6% lines and 98.8% branches | sign-off, run 16 |
+| Power on the workload | | 15.2 mW at typical | sign-off, run 16 |
 
 ## What is closed and what is open
 
-Closed in run 15: setup, hold, scan, clocks, port budgets, slew,
+Closed in run 16: setup, hold, scan, clocks, port budgets, slew,
 capacitance and fanout at every corner, DRC, LVS, antennas, IR drop,
 equivalence, crossings, the bench and its gate-level runs, coverage and
-mutants, the committed views against the rebuilt ones, the record, and
-every own check: scan shift, X after reset, clock tree, abutment, LEF
-offsets, TopMetal2, Liberty match at three corners, port parasitics, the
-plain SDC against the mode files, and four copies in a column.
+mutants, the committed views against the rebuilt ones, the record, the
+twelve planted faults, and every own check: scan shift, X after reset,
+clock tree, abutment, LEF offsets, TopMetal2, Liberty match at three
+corners, port parasitics, the plain SDC against the mode files, and four
+copies in a column. `signoff/pending` is empty.
 
-Open after run 15, and fixed at the commit after release 1.0:
+Not done, not applicable, or noticed:
 
-- `tdi:faults:port_net_resistance_in_views`, the planted fault of the
-  port-parasitics check, whose clean run failed inside the sign-off
-  command's copy of the project. Cause: that copy keeps only `report.json`
-  of a folder that holds one, so the layout and SPEF in
-  `build/port_signoff` were missing there although `needs` listed them. The
-  check now reads its own copy of them in `build/signoff_extraction`, which
-  `make signoff` writes. With that change a run of the faults group alone
-  on run 15's build passed all eight faults it planted, this one among them
-  (marked for every run in that uncommitted trial, since the group alone
-  leaves release faults out). The row is gone from `signoff/pending`; a
-  release run of this commit is still to show it.
-
-Also not done or noticed:
-
-- The release run was not one invocation. With `--release --record`
-  together the sign-off command refused to run, so the record came from a
-  sign-off run of its own on the clean build, and two later commits (the
-  record, then the planted-fault fixes) ran `make signoff --release` on that
-  same build, with every flow stage unchanged. The record of run 15 gives
-  the sequence.
-
-- The field run on the final netlist (`make bench-field-netlist`) takes an
-  hour of simulation, so it is not part of `make signoff`. It passed on the
-  release netlist of run 15 (1,833,690 clocks, 3,775 s of simulation) and
+- `clock-slew`, the own check of a clock-slew limit in the SDC, is not
+  applicable: no constraint file limits the clock slew. The sign-off
+  command's `clocks` check judges the slew against the specification's
+  150 ps (80 ps in run 16).
+- The record that the release run compared against (`runs/signoff.csv`)
+  was written from run 15's clean build, whose figures run 16 equals,
+  because the sign-off command refuses `--record` beside `--release`. A
+  `--record` run of its own on run 16's build followed (SIGNOFF PASS) and
+  wrote a `runs/signoff.csv` equal to the committed one byte for byte.
+- The field run on the final netlist (`make bench-field-netlist`) takes
+  about an hour of simulation, so it is not part of `make signoff`. It
+  passed on run 16's release netlist (1,833,690 clocks, 65,376 of 65,376
+  bytes, 3,857 s of simulation), as it had on run 15's equal netlist and
   on run 12's.
-- The bench's runs took 33.8 s of simulation together in a loaded bench
-  run of this tree, under the sign-off command's 40 s note. Shortening them
-  cut the epoch after a restart in the framing, reset and enable runs, so
-  only the BIST run checks an exact byte count after a restart.
+- The bench's runs took 36.4 s of simulation together in run 16, with
+  other checks running beside them, under the sign-off command's 40 s
+  note. Shortening them cut the epoch after a restart in the framing,
+  reset and enable runs, so only the BIST run checks an exact byte count
+  after a restart.
+- Five mutants survive (90% caught); doc/verification.rst (section
+  Mutants and coverage) lists each and why no run catches it.
 - Copy 0 of the phase select also drives the twelve row enables and is the
   worst of the eight (+0.576 ns). The next path ends on a `sg13g2_nor2_1`
   that drives 78 fF at 1.0 ns of slew ahead of the store's write mux.
 - The ECO stage buffered two SRAM enables (`A_BIST_EN` of surv0,
   `A_BIST_MEN` of deint0) that the placement rule missed, because their
   test-mode gates sit beside the macro.
+- The sign-off command's copy of the project for a planted fault keeps
+  only `report.json` of a folder that holds one, even for files that a
+  fault lists under `needs`. The port-parasitics check therefore reads its
+  own copy of the sign-off extraction (`build/signoff_extraction`).
 
 ## Using it
 
@@ -139,5 +136,5 @@ Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in
 - doc/integration.rst: integration notes for the column
 - doc/design_review.rst: the review table
 - doc/verification.rst: model, vectors and testbench runs
-- views/: the committed LEF and Liberty views of release 1.0 (generated by `make views`)
+- views/: the committed LEF and Liberty views of release 1.1, equal to release 1.0's (generated by `make views`)
 - runs/: the run table and records
