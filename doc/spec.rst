@@ -570,6 +570,79 @@ extraction on the median, and up to half on some (run 06). Every SRAM input whos
 100 um away at global placement therefore gets a ``sg13g2_buf_2`` in the
 channel row behind the capture flops, beside its pin, kept from resizing.
 
+Spare cells
+-----------
+
+The block carries spare gates for logic changes in metal after tape-out.
+They are created after global placement (``flow/spare_cells.tcl``), in
+clusters on a 140 um grid over the core. A grid point that falls on a
+macro, its halo or a blocked gap is dropped. Where a logic cell is then
+more than 100 um from every cluster, a cluster is added at that cell,
+which gives the channels between the macros their own. A cell is at most
+99 um from a point of a 140 um grid, so the added clusters fill only the
+edges of the macro column. The configuration handler in the west region
+and the output registers in the south-east corner each lie within reach
+of a cluster. Distances are taken between cell centres and a cluster's
+centre, in a straight line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Cell
+     - Each cluster
+     - Use
+   * - ``sg13g2_inv_1``
+     - 1
+     - inversion
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - two-input logic
+   * - ``sg13g2_a21oi_1`` or ``sg13g2_o21ai_1``
+     - 1
+     - AND-OR or OR-AND with inversion, alternating between clusters
+   * - ``sg13g2_xor2_1``
+     - 1
+     - comparison and parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - selection
+   * - ``sg13g2_buf_2``
+     - 1
+     - a buffer to splice into a net for slew or delay
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register with reset
+   * - ``sg13g2_antennanp``
+     - 1
+     - a diode for an antenna repair
+   * - ``sg13g2_tielo``
+     - 2
+     - the tie for the inputs
+
+Every input goes to one of the cluster's two ties, at most eight to a tie,
+which is the kit's fanout limit. Outputs are left open. The gates, the
+ties and the tie nets are do-not-touch, so no repair removes or resizes
+them. A metal-only change cannot add a diode, so each cluster holds one,
+tied low like the inputs. A change that needs it takes it off the tie and
+joins it to the net.
+
+The spare flop is clocked by the clock tree, reset by the reset tree and
+stitched into the scan chain behind its nearest flop when the block is
+built. A flop that a change takes is therefore timed, reset and tested
+with no new tree branch, reset branch or chain link, and only its ``D``
+and ``Q`` loads change. Its ``D`` is tied low, so it shifts like any other
+flop and captures 0. The spare flops cannot be do-not-touch, because the
+clock tree builder stops on a flop that it may not change.
+
+Names start with ``spare_`` and the cluster's number: cells
+``spare_N_CELL`` (``spare_12_nand2_1``), ties ``spare_N_tie_K``, tie nets
+``spare_N_low_K`` and the chain link ``spare_N_scan``.
+
+The spares serve only changes after tape-out, so they count toward no
+size figure. Cell counts and areas in this document exclude them unless
+they are named.
+
 Power grid
 ----------
 
@@ -581,6 +654,38 @@ orientation alternates, the bands lie at five heights, so each macro gets
 its own grid of Metal5 VDD and VSS pairs 30 um apart, which puts at least
 one pair inside every band, with global connects for ``VDD!``,
 ``VDDARRAY!`` and ``VSS!``.
+
+The free sites hold decoupling cells. After global routing and ahead of
+detailed routing, ``flow/decap.tcl`` places ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` in every gap of four sites or more, and the router
+routes round their Metal1. Fill cells take the narrower gaps after the
+route. The capacitance of a cell between ``VDD`` and ``VSS`` comes from an
+AC analysis at 1 MHz of the kit's cell netlist with its device models
+(``scripts/decap_capacitance.py``), and its leakage from the Liberty
+files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cell
+     - Typical
+     - Slow
+     - Fast
+     - Leakage, typical
+   * - ``sg13g2_decap_8``
+     - 35.5 fF
+     - 33.8 fF
+     - 36.9 fF
+     - 791 pW
+   * - ``sg13g2_decap_4``
+     - 17.9 fF
+     - 17.1 fF
+     - 18.6 fF
+     - 396 pW
+
+The netlist leaves out the n-well junction and the rails, so a drawn cell
+has somewhat more.
 
 Clocking
 ========
@@ -715,3 +820,35 @@ workload at typical (6.74 mW of 15.18 mW in release 1.1):
 The flops' clock arrives 1.288 to 1.801 ns after the pin at slow (own
 check ``clock-tree``), with 0.513 ns of skew, and its slew at the flops
 is at most 97 ps at typical (sign-off).
+
+Reset tree
+----------
+
+The reset synchroniser (``tdi_reset_sync``) drives the asynchronous reset
+pin of every register with a reset, 3,280 of them, and the 57 spare flops.
+The release is synchronous to ``clk``, so the tree is timed by recovery
+and removal checks at every corner in both modes, and its slew at each
+register pin must stay at or below 0.3 ns at slow.
+
+The tree is built after global placement (``flow/reset_tree.tcl``). The
+buffers that timing-driven placement had put on the net are taken out
+first. The sinks are split into groups of at most 8, the kit's fanout
+limit, by halving the longer side of their bounding box at the share that
+gives each half whole groups. Each group gets a buffer at its centre, and
+the buffers are grouped the same way, level by level, until one group is
+left, which a ``sg13g2_buf_16`` root at its centre drives. A buffer that
+would land on a macro is moved to the macro's nearest edge.
+
+Each buffer is the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and
+``_16`` whose load stays within 0.03 pF for each unit of drive strength.
+At that load the slow Liberty gives each of them about 0.22 ns of output
+slew (``sg13g2_buf_2``: 0.16 ns at 47 fF and 0.26 ns at 78 fF, for 0.1 ns
+at the input). The load is the pin capacitance of the group (4.8 fF for
+each ``RESET_B``) and its wire, estimated as 0.6 of the star length from
+the centre at 0.17 fF per um, which is the Metal2 figure of the flow's
+RC.
+
+The reset is static on the workload, so the tree costs leakage and area
+only. Own check ``reset-tree`` reads the slew at every sink on the
+extracted layout at slow in both modes, fails above 0.3 ns or above a
+fanout of 8, and counts the tree's cells and power.

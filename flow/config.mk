@@ -66,6 +66,19 @@ export TDI_PORT_DRIVER = sg13g2_buf_4
 export TDI_SRAM_INPUT_BUFFER = sg13g2_buf_2
 export TDI_SRAM_NET_REACH = 100
 export GPL_TIMING_DRIVEN = 1
+
+# spare clusters for metal-only ECOs, on a grid over the standard-cell area (flow/spare_cells.tcl).
+# the plan and its sizes are in the specification's floorplan section.
+export TDI_SPARE_PITCH = 140
+export TDI_SPARE_REACH = 100
+export TDI_SPARE_CELLS = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_xor2_1 \
+  sg13g2_mux2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_antennanp
+
+# reset tree from the synchroniser (flow/reset_tree.tcl): groups of at most 8, each buffer the
+# smallest that drives its load within about 0.22 ns at slow, which is 0.03 pF for each unit
+# of drive strength. wire at 0.17 fF/um, the Metal2 figure of the flow's RC.
+export TDI_RESET_DRIVE_CAP = 0.03
+export TDI_RESET_WIRE_CAP = 0.00017
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # the extracted layout read up to 50% more slew than the global-route estimate on the BIST
@@ -100,5 +113,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/antenna_repair.tcl
 # SRAM's 0.5952 ns slew limit at slow, and every output driven by a sg13g2_buf_1
 export TDI_ECO_SLEW_SHARE = 0.85
 
-# finishing. plain fill cells only, because the decap cells break M1.b
+# decoupling cells before the detailed route, in every gap they fit (flow/decap.tcl)
+export TDI_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export PRE_DETAIL_ROUTE_TCL = $(TDI_ROOT)/flow/decap.tcl
+
+# finishing. plain fill in the gaps that the decoupling cells left
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -243,6 +243,9 @@ proc unroute { names } {
 unroute $touched
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# the decoupling cells that remove_fillers took go back ahead of the route
+source $::env(TDI_ROOT)/flow/decap.tcl
+
 # a net that the router cannot read (DRT-1010) or whose pin has no access point left
 # (DRT-1231) stops the route. such nets lose their wires too, and the route starts again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -10,10 +10,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 # a stage runs again when the hash of its inputs' content changes, whatever their dates.
 # each stamp holds that hash, and a later stage hashes the earlier stamp with its own inputs.
+# paths inside the checkout enter the hash relative to it, so that a checkout elsewhere
+# rebuilds nothing.
 # run_stage: stamp, inputs, outputs, command
 define run_stage
 	@mkdir -p $(FLOW_WORK)
-	@hash=$$(for file in $(2); do echo "$$file"; cat "$$file"; done | sha256sum | cut -c1-64); \
+	@hash=$$(for file in $(2); do echo "$${file#$(CURDIR)/}"; cat "$$file"; done | sha256sum | cut -c1-64); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ] && ls $(3) >/dev/null 2>&1; then \
 	  echo "$(notdir $(1)): inputs unchanged"; \
 	else \
@@ -27,10 +29,10 @@ FLOORPLAN_INPUTS = $(FLOW_WORK)/synth.stamp flow/config.mk flow/die_area.tcl flo
   flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl \
   flow/pdn_check.tcl flow/pin_order.cfg
 PLACE_INPUTS = $(FLOW_WORK)/floorplan.stamp flow/config.mk flow/scan_stitch.tcl flow/place_channels.tcl \
-  flow/place_drivers.tcl flow/place_report.tcl
+  flow/place_drivers.tcl flow/spare_cells.tcl flow/reset_tree.tcl flow/place_report.tcl
 CTS_INPUTS = $(FLOW_WORK)/place.stamp flow/config.mk flow/cts_detach_sram.tcl flow/cts_repair.tcl \
   constraints/tdi_flow.sdc constraints/tdi_interface.tcl flow/stage_report.tcl flow/cts_report.tcl
-ROUTE_INPUTS = $(FLOW_WORK)/cts.stamp flow/config.mk flow/grt_layers.tcl flow/antenna_repair.tcl
+ROUTE_INPUTS = $(FLOW_WORK)/cts.stamp flow/config.mk flow/grt_layers.tcl flow/antenna_repair.tcl flow/decap.tcl
 FINAL_INPUTS = $(FLOW_WORK)/route.stamp flow/config.mk flow/stage_report.tcl
 VIEWS_INPUTS = $(FLOW_WORK)/eco.stamp flow/views.tcl flow/pin_order.cfg constraints/tdi_func.sdc \
   constraints/tdi_shift.sdc constraints/tdi_interface.tcl scripts/hand_off_sdc.tcl scripts/gds_dates.py

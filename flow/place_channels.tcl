@@ -42,3 +42,5 @@ foreach inst [$block getInsts] {
 puts "capture flops placed beside their pins: $moved"
 
 source $::env(TDI_ROOT)/flow/place_drivers.tcl
+source $::env(TDI_ROOT)/flow/spare_cells.tcl
+source $::env(TDI_ROOT)/flow/reset_tree.tcl

@@ -77,7 +77,13 @@ foreach sram [$block getInsts] {
       lassign [pin_xy $other] other_x other_y
       set span [expr {max($span, abs($pin_x - $other_x) + abs($pin_y - $other_y))}]
     }
-    if {$span <= $far} continue
+    # a pin that a weak gate drives straight is buffered too. the test-mode gates beside
+    # the macros are such gates, and their output slew follows the slew of their own
+    # inputs, which come from far (run 14: 0.57 ns at A_BIST_EN, against the 0.5952 ns limit)
+    set weak [expr {[string match *_1 [$driver_master getName]] &&
+      ![string match sg13g2_buf_* [$driver_master getName]] &&
+      ![string match sg13g2_sdf* [$driver_master getName]]}]
+    if {$span <= $far && !$weak} continue
 
     if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
       set y [expr {[$box yMin] - round(($halo_y + 0.5) * $dbu) - 2 * $row_height}]

@@ -15,10 +15,10 @@ CHECK_OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
 CHECK_STA ?= openroad -no_init -no_splash -exit -threads 1
 CHECK_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-.PHONY: own-checks scan-shift x-check clock-tree abutment lef-offsets no-topmetal2 liberty-match clock-slew \
+.PHONY: own-checks scan-shift x-check clock-tree reset-tree spare-cells abutment lef-offsets no-topmetal2 liberty-match clock-slew \
   port-parasitics sdc-equivalence column floorplan-check
 
-own-checks: scan-shift x-check clock-tree abutment lef-offsets no-topmetal2 liberty-match clock-slew \
+own-checks: scan-shift x-check clock-tree reset-tree spare-cells abutment lef-offsets no-topmetal2 liberty-match clock-slew \
   port-parasitics sdc-equivalence column
 
 scan-shift:
@@ -43,6 +43,28 @@ clock-tree:
 	  done; \
 	done; \
 	exit $$status
+
+# reset slew at every register at slow in both modes, and the tree's power at typical on the
+# workload's activity when sign-off has written it
+CHECK_ACTIVITY ?= $(wildcard build/signoff/tdi/activity/activity.tcl)
+
+reset-tree:
+	@mkdir -p $(CHECKS)/reset_tree
+	@status=0; \
+	for run in slow:func slow:shift typ:func; do \
+	  corner=$${run%:*}; mode=$${run#*:}; \
+	  CORNER=$$corner MODE=$$mode ODB=$(CHECK_ODB) OUT=$(CHECKS)/reset_tree ACTIVITY=$(CHECK_ACTIVITY) \
+	    $(CHECK_OPENROAD) scripts/reset_tree.tcl >$(CHECKS)/reset_tree/$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(slow|typ|fast) |^  sg13g2|^  tree|FAIL|Error|reset-tree' $(CHECKS)/reset_tree/$${corner}_$$mode.log \
+	    || { echo "reset-tree $$corner $$mode: no result"; status=1; }; \
+	done; \
+	exit $$status
+
+spare-cells:
+	@mkdir -p $(CHECKS)/spare_cells
+	set -o pipefail; ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/spare_cells.tcl 2>&1 \
+	  | tee $(CHECKS)/spare_cells/result.txt | grep -E '^spares|^  sg13g2|FAIL|Error|spare-cells'; \
+	grep -q '^spare-cells PASS' $(CHECKS)/spare_cells/result.txt
 
 abutment:
 	@mkdir -p $(CHECKS)/abutment
