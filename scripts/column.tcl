@@ -53,14 +53,58 @@ link_design tdi_column
 
 # each copy carries its own parasitics. A net across an abutment joins the south net of one copy
 # and the north net of the next at the pins, which meet without a wire. A copy's SPEF alone
-# would leave the second part out.
+# would leave the second part out. Read with -path, a copy's SPEF also leaves its ports
+# unconnected, so every net on a port of the column (clk and rst_ni on all four copies) is
+# joined at the column's port in the same file.
+set pairs [lmap {south north width} $passing { string cat $south = $north }]
+set joined $out/abutments_${corner}_$mode.spef
+set left_out $out/left_out_${corner}_$mode.tsv
+puts [exec python3 [file dirname [info script]]/column_spef.py $::env(SPEF) $::env(NETLIST) $copies $joined $left_out \
+  {*}$pairs clk rst_ni]
+
+# the hand-off netlist has no antenna diodes, but the SPEF routes through their pins. Each copy
+# gets them back, so that no net is cut in two at a diode pin.
+set file [open $left_out]
+set cells [split [string trim [read $file]] \n]
+close $file
+for {set copy 0} {$copy < $copies} {incr copy} {
+  foreach line $cells {
+    lassign [split $line \t] instance master pin net
+    if {[llength [get_cells -quiet u_copy$copy/$instance]] == 0} {
+      make_instance u_copy$copy/$instance $master
+    }
+    set found [get_nets -quiet u_copy$copy/[regsub -all {\\([^/])} $net {\1}]]
+    if {[llength $found] != 1} {
+      puts "column $corner $mode FAIL: no net $net in u_copy$copy for $instance/$pin"
+      exit 1
+    }
+    connect_pin $found u_copy$copy/$instance/$pin
+  }
+}
+
 for {set copy 0} {$copy < $copies} {incr copy} {
   read_spef -path u_copy$copy $::env(SPEF)
 }
-set pairs [lmap {south north width} $passing { string cat $south = $north }]
-puts [exec python3 [file dirname [info script]]/column_spef.py $::env(SPEF) $copies $out/abutments_${corner}_$mode.spef {*}$pairs]
-read_spef $out/abutments_${corner}_$mode.spef
-report_parasitic_annotation
+read_spef $joined
+
+# a driver without parasitics fails the session
+report_parasitic_annotation -report_unannotated > $out/${corner}_${mode}_annotation.rpt
+set file [open $out/${corner}_${mode}_annotation.rpt]
+set annotation [read $file]
+close $file
+set unannotated 0
+foreach kind {unannotated {partially unannotated}} {
+  if {![regexp "Found (\\d+) $kind drivers" $annotation line count]} {
+    puts "column $corner $mode FAIL: no count of $kind drivers"
+    exit 1
+  }
+  puts $line
+  incr unannotated $count
+}
+if {$unannotated} {
+  puts "column $corner $mode FAIL: $unannotated drivers not fully annotated, see $out/${corner}_${mode}_annotation.rpt"
+  exit 1
+}
 
 # the chip's clock reaches every copy's clk pin at the same time, with the block's uncertainty
 # and on-chip variation. DERATE=0 times the column as the Liberty models do, without it.

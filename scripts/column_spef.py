@@ -9,12 +9,14 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) < 5:
-    fail("usage: column_spef.py BLOCK.spef COPIES OUT.spef SOUTH=NORTH...")
-block, copies, out = Path(sys.argv[1]), int(sys.argv[2]), Path(sys.argv[3])
-pairs = dict(pair.split("=") for pair in sys.argv[4:])
+if len(sys.argv) < 7:
+    fail("usage: column_spef.py BLOCK.spef NETLIST COPIES OUT.spef CELLS.tsv SOUTH=NORTH... SHARED...")
+block, netlist, copies, out, cells = Path(sys.argv[1]), Path(sys.argv[2]), int(sys.argv[3]), Path(sys.argv[4]), Path(sys.argv[5])
+pairs = dict(pair.split("=") for pair in sys.argv[6:] if "=" in pair)
+shared = [port for port in sys.argv[6:] if "=" not in port]
 try:
     text = block.read_text()
+    masters = set(re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|\S+)\s*\(", netlist.read_text(), re.M)) - {"module"}
 except OSError as error:
     fail(str(error))
 
@@ -30,15 +32,27 @@ def plain(port):
     return port.replace("\\[", "[").replace("\\]", "]")
 
 
-# the D_NET of each port that meets an abutment, by the port it holds
+# the D_NET of each port that meets an abutment or a port of the column, by the port it holds
+bodies = re.findall(r"^\*D_NET .*?^\*END$", text, re.M | re.S)
 nets = {}
-for body in re.findall(r"^\*D_NET .*?^\*END$", text, re.M | re.S):
+for body in bodies:
     ports = re.findall(r"^\*P (\S+) ([IOB])", body, re.M)
-    if len(ports) == 1 and re.sub(r"\[\d+\]$", "", plain(ports[0][0])) in set(pairs) | set(pairs.values()):
+    if len(ports) == 1 and re.sub(r"\[\d+\]$", "", plain(ports[0][0])) in set(pairs) | set(pairs.values()) | set(shared):
         nets[plain(ports[0][0])] = body
-for south, north in pairs.items():
-    if not any(re.fullmatch(re.escape(south) + r"(\[\d+\])?", port) for port in nets):
-        fail(f"{block} has no net on {south}")
+for port in list(pairs) + shared:
+    if not any(re.fullmatch(re.escape(port) + r"(\[\d+\])?", name) for name in nets):
+        fail(f"{block} has no net on {port}")
+
+# cells that the netlist leaves out (the antenna diodes of write_verilog -remove_cells) but whose
+# pins the SPEF names. The column session makes them in every copy, so that no wire is cut at
+# their pins and their pin capacitance counts as in the layout.
+left_out = []
+for body in bodies:
+    for instance, pin, master in re.findall(r"^\*I (\S+):(\S+) [IOB] \*D (\S+)$", body, re.M):
+        if master not in masters:
+            net = body.split()[1]
+            left_out.append((names.get(instance, instance), master, pin, names.get(net, net)))
+cells.write_text("".join("\t".join(cell) + "\n" for cell in left_out))
 
 
 def segment(body, port, prefix, offset, meeting):
@@ -83,6 +97,26 @@ def segment(body, port, prefix, offset, meeting):
     return pins, caps, resistors
 
 
+def write_net(file, top, ports, sides):
+    """one D_NET of the column from the copies' sides, every copy's port folded into one node"""
+    meeting = ports[0].split()[1] if ports else f"{top}:1"
+    pins, caps, resistors = list(ports), {}, []
+    for index, (body, port, prefix) in enumerate(sides):
+        side = segment(body, port, prefix, 1000 * (index + 1), meeting)
+        pins += side[0]
+        for name, value in side[1].items():
+            caps[name] = caps.get(name, 0.0) + value
+        resistors += side[2]
+    file.write(f"*D_NET {top} {sum(caps.values()):.6g}\n*CONN\n" + "\n".join(pins) + "\n*CAP\n")
+    file.write("".join(f"{index} {name} {value:.6g}\n" for index, (name, value) in enumerate(caps.items(), 1)))
+    file.write("*RES\n" + "".join(f"{index} {a} {b} {value:.6g}\n"
+                                  for index, (a, b, value) in enumerate(resistors, 1)) + "*END\n\n")
+
+
+def bits(port):
+    return sorted(name[len(port):] for name in nets if re.fullmatch(re.escape(port) + r"(\[\d+\])?", name))
+
+
 with open(out, "w") as file:
     file.write(f'*SPEF "ieee 1481-1999"\n*DESIGN "tdi_column"\n*DATE ""\n*VENDOR ""\n*PROGRAM "scripts/column_spef.py"\n'
                f'*VERSION ""\n*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"\n*DIVIDER /\n*DELIMITER :\n'
@@ -90,23 +124,27 @@ with open(out, "w") as file:
     joined = 0
     for level in range(1, copies):
         for south, north in pairs.items():
-            for port in sorted(port for port in nets if re.fullmatch(re.escape(south) + r"(\[\d+\])?", port)):
-                bit = port[len(south):]
-                partner = north + bit
-                if partner not in nets:
-                    fail(f"{block} has no net on {partner}")
-                top = f"{south}_{level}{bit}"
-                meeting = f"{top}:1"
-                above = segment(nets[port], port, f"u_copy{level - 1}", 1000, meeting)
-                below = segment(nets[partner], partner, f"u_copy{level}", 2000, meeting)
-                pins = above[0] + below[0]
-                caps = {**above[1]}
-                for name, value in below[1].items():
-                    caps[name] = caps.get(name, 0.0) + value
-                resistors = above[2] + below[2]
-                file.write(f"*D_NET {top} {sum(caps.values()):.6g}\n*CONN\n" + "\n".join(pins) + "\n*CAP\n")
-                file.write("".join(f"{index} {name} {value:.6g}\n" for index, (name, value) in enumerate(caps.items(), 1)))
-                file.write("*RES\n" + "".join(f"{index} {a} {b} {value:.6g}\n"
-                                              for index, (a, b, value) in enumerate(resistors, 1)) + "*END\n\n")
+            for bit in bits(south):
+                if north + bit not in nets:
+                    fail(f"{block} has no net on {north + bit}")
+                write_net(file, f"{south}_{level}{bit}", [],
+                          [(nets[south + bit], south + bit, f"u_copy{level - 1}"),
+                           (nets[north + bit], north + bit, f"u_copy{level}")])
                 joined += 1
-print(f"{out}: {joined} abutting nets joined across {copies - 1} abutments")
+
+    # the column's own ports: the stream into the top copy, out of the bottom one, and the
+    # ports that every copy shares
+    ported = 0
+    for south, north in pairs.items():
+        for bit in bits(south):
+            write_net(file, f"{south}_0{bit}", [f"*P {south}_0{bit} I"], [(nets[north + bit], north + bit, "u_copy0")])
+            write_net(file, f"{south}_{copies}{bit}", [f"*P {south}_{copies}{bit} O"],
+                      [(nets[south + bit], south + bit, f"u_copy{copies - 1}")])
+            ported += 2
+    for port in shared:
+        for bit in bits(port):
+            write_net(file, port + bit, [f"*P {port}{bit} I"],
+                      [(nets[port + bit], port + bit, f"u_copy{copy}") for copy in range(copies)])
+            ported += 1
+print(f"{out}: {joined} abutting nets joined across {copies - 1} abutments, {ported} nets on the column's ports, "
+      f"{len(left_out)} pins of cells left out of the netlist")
