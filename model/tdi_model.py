@@ -152,6 +152,8 @@ class SurvivorStore:
 
 
 DEINT_BASE = [sum(BRANCHES - 1 - other for other in range(branch)) for branch in range(BRANCHES)]
+WORD_BRANCH = [branch for branch in range(BRANCHES - 1) for _ in range(BRANCHES - 1 - branch)]
+IN_FLIGHT = 32
 
 
 class Deinterleaver:
@@ -161,11 +163,37 @@ class Deinterleaver:
                        for _ in range((words + SRAM_WORDS - 1) // SRAM_WORDS)]
         self.generation = 0
         self.count = 0
+        self.reset()
+
+    def reset(self):
+        # word pointers restart at reset only, never at a start
+        self.pointers = [0] * BRANCHES
+        self.unsure = set()
+
+    def cut(self):
+        # A stop can lose the bytes still in flight, and a lost byte on lane 3
+        # leaves its branch's pointer one step behind this model's until reset.
+        for position in range(max(0, self.count - IN_FLIGHT), self.count):
+            if (position // BRANCHES) % 4 == 3:
+                self.unsure.add(position % BRANCHES)
 
     def clear(self):
         # memory keeps its contents, only the counts restart
         self.generation += 1
         self.count = 0
+
+    def image(self):
+        # lanes written since the last start, by word across the three macros
+        words = {}
+        for index in range(DEINT_BASE[BRANCHES - 1]):
+            if WORD_BRANCH[index] in self.unsure:
+                continue
+            lanes = self.macros[index // SRAM_WORDS][index % SRAM_WORDS]
+            known = [(lane, entry[0]) for lane, entry in enumerate(lanes)
+                     if entry is not None and entry[1] == self.generation]
+            if known:
+                words[index] = known
+        return words
 
     def push(self, byte):
         position = self.count
@@ -176,10 +204,12 @@ class Deinterleaver:
             leaving = (byte, self.generation)
         else:
             length = BRANCHES - 1 - branch
-            word = DEINT_BASE[branch] + (visit // 4) % length
+            word = DEINT_BASE[branch] + self.pointers[branch]
             lanes = self.macros[word // SRAM_WORDS][word % SRAM_WORDS]
             leaving = lanes[visit % 4]
             lanes[visit % 4] = (byte, self.generation)
+            if visit % 4 == 3:
+                self.pointers[branch] = (self.pointers[branch] + 1) % length
         if position < DEINT_DELAY:
             return None
         if leaving is None or leaving[1] != self.generation:
@@ -203,6 +233,7 @@ class Decoder:
 
     def reset(self):
         self._stop()
+        self.deinterleaver.reset()
         self.stopped_by_symbol = False
         self.enable = 1
         self.comb_policy = 0
@@ -217,6 +248,7 @@ class Decoder:
 
     def _stop(self):
         if self.running:
+            self.deinterleaver.cut()
             self.outputs.append(None)
         self.running = False
 
@@ -335,11 +367,15 @@ def run(events, decoder=None):
     Events are ('symbol', value, seg_sync, field_sync, comb), ('reset',),
     ('config', value), ('idle', clocks) and ('bist', seed). The decoder's
     outputs hold (n, byte, rs_start) for each valid byte and None at the
-    end of each epoch.
+    end of each epoch. progress gives the length of outputs and the running
+    flag after each event, and images the deinterleaver's words of the
+    running epoch at each BIST event, by event index (none while stopped).
     """
     decoder = decoder or Decoder()
     marks = []
-    for event in events:
+    decoder.progress = []
+    decoder.images = {}
+    for index, event in enumerate(events):
         kind = event[0]
         if kind == 'symbol':
             marks.append(decoder.symbol(*event[1:]))
@@ -348,7 +384,10 @@ def run(events, decoder=None):
         elif kind == 'config':
             decoder.configure(event[1])
         elif kind == 'bist':
+            # a stopped decoder may have cut its last bytes, so only a running epoch gives words
+            decoder.images[index] = decoder.deinterleaver.image() if decoder.running else {}
             decoder.bist()
         elif kind != 'idle':
             raise ValueError(f'unknown event {event!r}')
+        decoder.progress.append((len(decoder.outputs), decoder.running))
     return decoder, marks
