@@ -315,6 +315,15 @@ ends in a lockup latch beside its south pin. ``scan_en_o`` and
 ``scan_en_i`` is the test enable of every clock gate. The chains are
 inserted in the layout, so the RTL ties ``scan_out_o`` low.
 
+The layout also holds 57 spare flops for logic changes in metal (the
+specification's Spare cells section). Each is clocked, reset and stitched
+into a chain behind its nearest flop when the block is built, so a chain
+is 415 to 425 flops long, spare flops included. A spare flop's data input
+is tied low, so in capture it loads 0. A flop that a later change takes
+into use keeps its place in the chain, and only its data input and its
+functional loads change. Test patterns must be generated from the
+netlist of the layout, which gives every flop's position in its chain.
+
 
 Shared resources
 ================

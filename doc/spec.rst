@@ -334,15 +334,19 @@ Stream byte ``n`` (running from the start) goes to branch
 ``b = n mod 52``. Its visit count is ``v = n div 52``. Branch 51 passes the
 byte straight on. Branch ``b < 51`` is a FIFO of ``4 (51 - b)`` bytes, kept
 as ``51 - b`` words of four bytes, so the byte leaving is the one that
-entered ``4 (51 - b)`` visits before. The byte lane is ``v mod 4`` and the
-word is ``(v div 4) mod (51 - b)`` within the branch. The 51 branches take
+entered ``4 (51 - b)`` visits before. The byte lane is ``v mod 4``. Each
+branch keeps a word pointer ``p(b)`` within its ``51 - b`` words, which
+steps to the next word after lane 3 is written. Reset clears the
+pointers, and a start does not, because any pointer value gives the same
+delay and no byte is valid before its word is written again. From reset
+to the first stop, ``p(b) = (v div 4) mod (51 - b)``. The 51 branches take
 1,326 words in ``deint0`` to ``deint2``, branch by branch from address 0 of
 ``deint0``:
 
 .. code-block:: text
 
    base(b) = sum over b' < b of (51 - b')
-   global word = base(b) + (v div 4) mod (51 - b)
+   global word = base(b) + p(b)
    macro = global word div 512, address = global word mod 512
 
 The byte that leaves when stream byte ``n`` enters is output byte ``n``.
