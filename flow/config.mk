@@ -108,6 +108,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/grt_layers.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TDI_ROOT)/flow/antenna_repair.tcl
+# the route's own antenna rounds find no free site beside the decoupling cells, so
+# flow/antenna_route.tcl runs them instead
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(TDI_ROOT)/flow/antenna_route.tcl
 
 # the ECO stage (flow/eco.tcl, flow/eco.mk) buffers every SRAM input over this share of the
 # SRAM's 0.5952 ns slew limit at slow, and every output driven by a sg13g2_buf_1

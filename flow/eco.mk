@@ -1,5 +1,5 @@
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/tdi/eco
-ECO_INPUTS = $(FLOW_WORK)/final.stamp flow/config.mk flow/eco.mk flow/eco.tcl flow/decap.tcl flow/fastroute.tcl \
+ECO_INPUTS = $(FLOW_WORK)/final.stamp flow/config.mk flow/eco.mk flow/eco.tcl flow/decap.tcl flow/antenna_route.tcl flow/fastroute.tcl \
   flow/grt_layers.tcl flow/stage_report.tcl
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 

@@ -273,12 +273,8 @@ while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} mes
 }
 
 # rerouted nets can break the antenna rule again
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -ratio_margin 30
-  detailed_route {*}$route_args
-  incr rounds
-}
+set ::tdi_route_args $route_args
+source $::env(TDI_ROOT)/flow/antenna_route.tcl
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 

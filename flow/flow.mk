@@ -32,7 +32,7 @@ PLACE_INPUTS = $(FLOW_WORK)/floorplan.stamp flow/config.mk flow/scan_stitch.tcl 
   flow/place_drivers.tcl flow/spare_cells.tcl flow/reset_tree.tcl flow/place_report.tcl
 CTS_INPUTS = $(FLOW_WORK)/place.stamp flow/config.mk flow/cts_detach_sram.tcl flow/cts_repair.tcl \
   constraints/tdi_flow.sdc constraints/tdi_interface.tcl flow/stage_report.tcl flow/cts_report.tcl
-ROUTE_INPUTS = $(FLOW_WORK)/cts.stamp flow/config.mk flow/grt_layers.tcl flow/antenna_repair.tcl flow/decap.tcl
+ROUTE_INPUTS = $(FLOW_WORK)/cts.stamp flow/config.mk flow/grt_layers.tcl flow/antenna_repair.tcl flow/decap.tcl flow/antenna_route.tcl
 FINAL_INPUTS = $(FLOW_WORK)/route.stamp flow/config.mk flow/stage_report.tcl
 VIEWS_INPUTS = $(FLOW_WORK)/eco.stamp flow/views.tcl flow/pin_order.cfg constraints/tdi_func.sdc \
   constraints/tdi_shift.sdc constraints/tdi_interface.tcl scripts/hand_off_sdc.tcl scripts/gds_dates.py
@@ -127,8 +127,11 @@ pictures: eco
 	  openroad -no_init -no_splash -exit flow/placement_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_WORK)/placed_boxes.txt \
 	  -rd out=runs/tdi_placed.png -rd width=600
+	TDI_ODB=$(ECO_RESULTS)/6_final.odb TDI_BOXES=$(FLOW_WORK)/spare_boxes.txt \
+	  openroad -no_init -no_splash -exit flow/spare_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=runs/tdi_layout.png -rd width=600
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd marks=$(FLOW_WORK)/spare_boxes.txt \
+	  -rd out=runs/tdi_layout.png -rd width=600
 
 check-floorplan: place
 	TDI_CONFIG=flow/config.mk TDI_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \

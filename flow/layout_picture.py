@@ -1,5 +1,6 @@
 # klayout -zz -r flow/layout_picture.py -rd out=PNG -rd width=PIXELS, with either
-# -rd gds=GDS -rd lyp=LAYER_PROPERTIES (the layout) or -rd boxes=FILE (the placement by unit)
+# -rd gds=GDS -rd lyp=LAYER_PROPERTIES (the layout, and -rd marks=FILE for boxes drawn over it)
+# or -rd boxes=FILE (the placement by unit)
 import klayout.db as db
 import klayout.lay as lay
 
@@ -32,6 +33,20 @@ else:
         node.fill_color = node.frame_color = unit_colors.get(unit, 0x000000)
         node.dither_pattern = 5 if unit == "macro" else 0
         view.insert_layer(view.end_layers(), node)
+if "marks" in globals() and marks:
+    cellview = view.cellview(0)
+    layout = cellview.layout()
+    index = layout.layer(999, 0, "marks")
+    for line in open(marks):
+        name, *corners = line.split()
+        box = db.Box(*[int(value) for value in corners])
+        cellview.cell.shapes(index).insert(box)
+    node = lay.LayerPropertiesNode()
+    node.source = "999/0"
+    node.fill_color = node.frame_color = 0xff00ff
+    node.dither_pattern = 1
+    node.width = 3
+    view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
 pixels = int(width)
