@@ -73,7 +73,10 @@ close $report
 if {$registers < 3000} { error "$registers register reset pins found on the tree" }
 
 # cells and their power at this corner, on the workload's activity where it is given
-if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} { source $::env(ACTIVITY) }
+if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
+  namespace eval ::so {}
+  source $::env(ACTIVITY)
+}
 set counts {}
 foreach inst $buffers { dict incr counts [[$inst getMaster] getName] }
 set cells [lsort [dict keys $counts]]
