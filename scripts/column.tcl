@@ -92,15 +92,35 @@ report_parasitic_annotation -report_unannotated > $out/${corner}_${mode}_annotat
 set file [open $out/${corner}_${mode}_annotation.rpt]
 set annotation [read $file]
 close $file
+# a driver whose net has no load (the open outputs of the spare gates) has no wire to
+# annotate and no path, so it is counted apart
 set unannotated 0
+set open_outputs 0
 foreach kind {unannotated {partially unannotated}} {
   if {![regexp "Found (\\d+) $kind drivers" $annotation line count]} {
     puts "column $corner $mode FAIL: no count of $kind drivers"
     exit 1
   }
   puts $line
-  incr unannotated $count
+  set listing [lindex [regexp -inline "Found \\d+ $kind drivers\\.\n((?: \\S+\n)*)" $annotation] 1]
+  set pins [regexp -all -inline {\S+} $listing]
+  if {[llength $pins] != $count} {
+    puts "column $corner $mode FAIL: $count $kind drivers counted, [llength $pins] listed"
+    exit 1
+  }
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+      if {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]] == 0} {
+        incr open_outputs
+        continue
+      }
+    }
+    incr unannotated
+  }
 }
+puts "$open_outputs drivers without a load left out"
 if {$unannotated} {
   puts "column $corner $mode FAIL: $unannotated drivers not fully annotated, see $out/${corner}_${mode}_annotation.rpt"
   exit 1
