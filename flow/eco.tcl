@@ -101,11 +101,51 @@ foreach bterm [$block getBTerms] {
     lappend weak_ports $bterm
   }
 }
+# drivers over a share of their capacitance limit at slow. a route across the macro column can
+# run to 1.8 times the placement estimate (run 19: 293 fF against 163 on the BIST enable of
+# surv0), past what the repair before the route allowed for, so such a driver takes the next
+# size of its cell
+set limits {}
+set file [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell ""
+set pin ""
+foreach line [split [read $file] \n] {
+  if {[regexp {^  cell \((\S+)\)} $line -> cell]} continue
+  if {[regexp {^    pin \((\S+)\)} $line -> pin]} continue
+  if {[regexp {max_capacitance : ([\d.]+)} $line -> value]} { dict set limits $cell/$pin $value }
+}
+close $file
+if {[dict size $limits] == 0} { error "eco: no capacitance limits read" }
+set heavy {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set port [[$iterm getMTerm] getName]
+    if {![dict exists $limits $master/$port]} continue
+    set load [expr {[[get_nets -of_objects [get_pins [$inst getName]/$port]] capacitance [sta::find_scene slow] max] * 1e12}]
+    set limit [dict get $limits $master/$port]
+    if {$load <= $limit * $::env(TDI_ECO_CAP_SHARE)} continue
+    regexp {^(.*_)(\d+)$} $master -> family strength
+    set bigger ""
+    foreach factor {2 4 8} {
+      set candidate [[ord::get_db] findMaster $family[expr {$strength * $factor}]]
+      if {$candidate ne "NULL"} {
+        set bigger $candidate
+        break
+      }
+    }
+    puts [format "eco before: %s/%s drives %.1f fF, limit %.1f fF, %s" [$inst getName] $port \
+      [expr {$load * 1000}] [expr {$limit * 1000}] [expr {$bigger eq "" ? "no larger cell" : [$bigger getName]}]]
+    if {$bigger ne ""} { lappend heavy [list $inst $bigger] }
+  }
+}
+
 puts "eco: [llength $slew_nets] SRAM input nets to buffer,\
-  [llength $weak_ports] output ports driven by sg13g2_buf_1"
+  [llength $weak_ports] output ports driven by sg13g2_buf_1, [llength $heavy] drivers to upsize"
 
 # the variant then carries the base layout unchanged
-if {[llength $slew_nets] == 0 && [llength $weak_ports] == 0} {
+if {[llength $slew_nets] == 0 && [llength $weak_ports] == 0 && [llength $heavy] == 0} {
   puts "eco: nothing to do"
   file copy -force $base/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -113,16 +153,35 @@ if {[llength $slew_nets] == 0 && [llength $weak_ports] == 0} {
   exit
 }
 
-remove_fillers
+# every free site holds a decoupling or fill cell, so each edit takes out only those around
+# it; fill closes the gaps after the route
+proc free_sites { x y } {
+  set block [ord::get_db_block]
+  set reach_x [expr {10 * [$block getDbUnitsPerMicron]}]
+  set reach_y [expr {4 * [$block getDbUnitsPerMicron]}]
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x - $reach_x && [$box xMin] < $x + $reach_x &&
+        [$box yMax] > $y - $reach_y && [$box yMin] < $y + $reach_y} {
+      odb::dbInst_destroy $inst
+      incr freed
+    }
+  }
+  return $freed
+}
+
 source $::env(TDI_ROOT)/flow/fastroute.tcl
 source $::env(TDI_ROOT)/flow/grt_layers.tcl
 global_route -start_incremental
 
+# spacer cells are locked too, but not listed, since the edits take some of them out
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend held $inst
+    if {![[$inst getMaster] isFiller]} { lappend held $inst }
   }
 }
 
@@ -158,6 +217,7 @@ foreach net $slew_nets {
   set y [expr {double($sum_y) / [llength $far] / $dbu}]
   puts [format "eco: %s, driver %s, %d of %d loads to eco_slew_%d at (%.1f, %.1f)" [$net getName] \
     [[$source getInst] getName] [llength $far] [llength $loads] $index $x $y]
+  free_sites [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_4 -location [list $x $y] \
     -buffer_name eco_slew_$index -net_name eco_slew_net_$index
   lappend touched [$net getName] eco_slew_net_$index
@@ -172,15 +232,32 @@ foreach bterm $weak_ports {
   lassign [center [driver $net]] x y
   puts "eco: [$bterm getName] driver [[[driver $net] getInst] getName], eco_port_$port_index after it"
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  free_sites $x $y
   insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -location $location \
     -buffer_name eco_port_$port_index -net_name eco_port_net_$port_index
   lappend touched $net_name eco_port_net_$port_index
   incr port_index
 }
-puts "eco: $index buffers at SRAM inputs, $port_index at output ports"
+
+# the larger cell in place, with the nets on its pins routed again
+foreach entry $heavy {
+  lassign $entry inst bigger
+  lassign [$inst getLocation] x y
+  puts "eco: [$inst getName] [[$inst getMaster] getName] to [$bigger getName],\
+    [free_sites $x $y] spacer cells taken out beside it"
+  $inst swapMaster $bigger
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
+  }
+}
+puts "eco: $index buffers at SRAM inputs, $port_index at output ports, [llength $heavy] drivers upsized"
 
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 # the router's reading of a wire (drt io::Parser::updateNetRouting). it looks ahead for
 # a turn only at a plain point, so a turn into a point with an explicit extension joins
@@ -242,9 +319,6 @@ proc unroute { names } {
 
 unroute $touched
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# the decoupling cells that remove_fillers took go back ahead of the route
-source $::env(TDI_ROOT)/flow/decap.tcl
 
 # a net that the router cannot read (DRT-1010) or whose pin has no access point left
 # (DRT-1231) stops the route. such nets lose their wires too, and the route starts again.
