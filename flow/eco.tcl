@@ -155,10 +155,10 @@ if {[llength $slew_nets] == 0 && [llength $weak_ports] == 0 && [llength $heavy] 
 
 # every free site holds a decoupling or fill cell, so each edit takes out only those around
 # it; fill closes the gaps after the route
-proc free_sites { x y } {
+proc free_sites { x y {reach_x_um 10} {reach_y_um 4} } {
   set block [ord::get_db_block]
-  set reach_x [expr {10 * [$block getDbUnitsPerMicron]}]
-  set reach_y [expr {4 * [$block getDbUnitsPerMicron]}]
+  set reach_x [expr {round($reach_x_um * [$block getDbUnitsPerMicron])}]
+  set reach_y [expr {round($reach_y_um * [$block getDbUnitsPerMicron])}]
   set freed 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isFiller]} continue
@@ -239,12 +239,14 @@ foreach bterm $weak_ports {
   incr port_index
 }
 
-# the larger cell in place, with the nets on its pins routed again
+# the larger cell in place, with the nets on its pins routed again. its neighbours are
+# locked, so the spacer cells of two rows either side come out, to leave the placer a gap
+# the larger cell fits
 foreach entry $heavy {
   lassign $entry inst bigger
   lassign [$inst getLocation] x y
   puts "eco: [$inst getName] [[$inst getMaster] getName] to [$bigger getName],\
-    [free_sites $x $y] spacer cells taken out beside it"
+    [free_sites $x $y 20 8] spacer cells taken out beside it"
   $inst swapMaster $bigger
   $inst setPlacementStatus PLACED
   foreach iterm [$inst getITerms] {
