@@ -193,3 +193,30 @@ method) at the end of detailed routing.
      - 0
      - 21,713
      - 387,926
+   * - 19
+     - spares, reset tree and SRAM rule from run 18's floorplan (tree stage)
+     - +0.005
+     - 0.000
+     - +0.097
+     -
+     -
+     - 22,250
+     - 397,938
+   * - 19
+     - build of 936eab4, ``signoff run --record`` on the recorded groups
+     - +0.517
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 22,368
+     - 399,616
+   * - 19
+     - build of 7355687 through the ECO fix, whole ``signoff run`` (rebuilt failed on the old views)
+     - +0.514
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 22,368
+     - 399,620
