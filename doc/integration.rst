@@ -8,9 +8,9 @@ north to south and pass the configuration stream, the scan chains, the
 scan enable and the test mode from copy to copy. Everything else at the
 chip level connects to each copy's west and east pins.
 
-The figures below are those of run 18, the release run of release 1.2.
-Each comes from the sign-off command's report of run 18 or from the
-project's own checks on run 18's layout and on this flow's views of it,
+The figures below are those of run 20, the release run of release 1.3.
+Each comes from the sign-off command's report of run 20 or from the
+project's own checks on run 20's layout and on this flow's views of it,
 as each says.
 
 Placement in the column
@@ -62,7 +62,7 @@ needed between them. These 28 pairs meet at every abutment:
      - ``scan_en_i``, ``test_mode_i``
      - 2
 
-The LEF abstract of run 18's layout has all 196 signal pins on their
+The LEF abstract of run 20's layout has all 196 signal pins on their
 edges and the 28 pairs at identical offsets (own check ``lef-offsets``).
 The chip drives the north pins of copy 0 and receives the south pins of
 copy 3. West and east pins are on Metal3, and ``clk`` is at mid height on
@@ -92,7 +92,7 @@ The column check (``make column``) times a flat netlist of four copies,
 each with its own parasitics, with one clock edge at every ``clk`` pin, the
 block's uncertainty and 5% on-chip variation. A net across an abutment is
 timed as one net, from the driver in copy ``c`` through both copies'
-wiring. On run 18's views every path across the three abutments met:
+wiring. On run 20's views every path across the three abutments met:
 
 .. list-table::
    :header-rows: 1
@@ -104,31 +104,31 @@ wiring. On run 18's views every path across the three abutments met:
      - Worst hold slack
    * - func, slow
      - ``cfg_*``
-     - 5.350 ns
-     - 1.335 ns
+     - 5.332 ns
+     - 1.155 ns
    * - func, fast
      - ``cfg_*``
-     - 7.124 ns
-     - 0.454 ns
+     - 7.120 ns
+     - 0.389 ns
    * - shift, slow
      - ``scan_*``
-     - 7.753 ns
-     - 10.972 ns
+     - 7.729 ns
+     - 10.782 ns
    * - shift, fast
      - ``scan_*``
-     - 8.893 ns
-     - 10.343 ns
+     - 8.922 ns
+     - 10.258 ns
 
 Paths in the other mode (``scan_*`` in function, ``cfg_*`` in shift) met
-too. The Liberty models give every pair 0.15 to 0.25 ns more setup slack
+too. The Liberty models give every pair 0.15 to 0.26 ns more setup slack
 and 0.12 to 0.16 ns more hold slack than the column (own check
-``abutment`` on run 18's views). The models carry no on-chip-variation
+``abutment`` on run 20's views). The models carry no on-chip-variation
 derate, which the chip applies itself. Timed without the derate (``make
-column CHECK_COLUMN_DERATE=0`` on run 18's views), the column's setup slack
-lies 5 ps below to 49 ps above the models', and its hold slack 40 to 55 ps
+column CHECK_COLUMN_DERATE=0`` on run 20's views), the column's setup slack
+lies 7 ps below to 50 ps above the models', and its hold slack 49 to 55 ps
 below them. The hold difference is the 0.05 ns hold uncertainty, which the
 column's mode files apply and the abutment check leaves to the chip. The
-largest setup difference, 49 ps, is that of ``scan_out_o[0]`` in shift
+largest setup difference, 50 ps, is that of ``scan_out_o[2]`` in shift
 mode.
 
 Clock
@@ -149,30 +149,32 @@ equalizers and the Reed-Solomon decoders with these insertions:
      - Macro clock pins
      - Liberty model, min to max
    * - slow
-     - 1.483 ns
-     - 1.288 to 1.801 ns
-     - 1.186 to 1.242 ns
-     - 1.083 to 1.700 ns
+     - 1.546 ns
+     - 1.323 to 1.860 ns
+     - 1.132 to 1.288 ns
+     - 1.026 to 1.757 ns
    * - typical
-     - 0.918 ns
-     - 0.799 to 1.095 ns
-     - 0.721 to 0.750 ns
-     - 0.668 to 1.042 ns
+     - 0.956 ns
+     - 0.816 to 1.139 ns
+     - 0.694 to 0.777 ns
+     - 0.640 to 1.083 ns
    * - fast
-     - 0.597 ns
-     - 0.519 to 0.697 ns
-     - 0.463 to 0.491 ns
-     - 0.439 to 0.673 ns
+     - 0.620 ns
+     - 0.527 to 0.739 ns
+     - 0.445 to 0.494 ns
+     - 0.424 to 0.724 ns
 
-The mean arrival is the sign-off command's figure of run 18 (release 1.2),
+The mean arrival is the sign-off command's figure of run 20 (release 1.3),
 with the mode's derates and an ``sg13g2_buf_8`` driving ``clk``, averaged
 over the register clock pins. The register and macro columns come from the
-own check ``clock-tree`` on run 18's layout, with the same driver and
+own check ``clock-tree`` on run 20's layout, with the same driver and
 without derates. The Liberty column is the rising-edge insertion that the
-models of run 18's layout carry, counted from the pin with an ideal edge.
-The skew among flops is 0.513 ns at slow and 0.178 ns at fast, within the
-0.6 ns allowed. Release 1.1's tree arrived about 0.3 ns later at slow
-(mean 1.796 ns) with 0.362 ns of skew.
+models of run 20's layout carry, counted from the pin with an ideal edge.
+The skew among flops is 0.537 ns at slow and 0.213 ns at fast, within the
+0.6 ns allowed. The 57 spare flops are sinks of the tree and are counted
+among the registers. Release 1.2's tree (run 18) arrived 0.063 ns earlier
+at slow (mean 1.483 ns) with 0.513 ns of skew, and release 1.1's about
+0.25 ns later (mean 1.796 ns) with 0.362 ns.
 
 Port budgets
 ============
@@ -220,7 +222,7 @@ because each copy holds its own side to 3.0 ns. The chip's budget at copy
 0 and copy 3 is the customer's 3.0 ns. Inside an abutment no chip budget
 applies.
 
-The block's side of run 18's layout leaves this slack in function mode
+The block's side of run 20's layout leaves this slack in function mode
 (own check ``port-parasitics``, which reads the same figures from the
 views' SPEF and from the sign-off command's extraction). At the north and
 south pins the slack is counted against the 5.26 ns outside. Shift mode
@@ -234,20 +236,20 @@ leaves more setup slack on every group and the same hold slack.
      - Worst setup slack, slow
      - Worst hold slack, fast
    * - west inputs
-     - 2.589 ns (``chan_id_i[1]``)
-     - 0.078 ns (``eq_valid_i``)
+     - 2.796 ns (``chan_id_i[1]``)
+     - 0.068 ns (``eq_valid_i``)
    * - east outputs
-     - 3.709 ns (``rs_byte_o[5]``)
-     - 0.284 ns (``rs_valid_o``)
+     - 3.708 ns (``rs_byte_o[2]``)
+     - 0.244 ns (``rs_valid_o``)
    * - BIST inputs and ``bist_dout_o``
-     - 2.540 ns (``bist_men_i``)
-     - 0.171 ns (``bist_dout_o[27]``)
+     - 2.546 ns (``bist_men_i``)
+     - 0.037 ns (``bist_en_i``)
    * - north inputs
-     - 1.484 ns (``cfg_data_i[11]``)
-     - 0.137 ns (``scan_in_i[7]``)
+     - 1.497 ns (``scan_in_i[2]``)
+     - 0.102 ns (``scan_in_i[7]``)
    * - south outputs
-     - 1.361 ns (``cfg_data_o[13]``)
-     - 0.229 ns (``cfg_data_o[12]``)
+     - 1.274 ns (``cfg_last_o``)
+     - 0.180 ns (``cfg_data_o[11]``)
 
 Reset and test mode
 ===================
@@ -256,8 +258,11 @@ Reset and test mode
 asynchronously and released through the block's two-flop synchronizer, and
 a pulse must last at least two clock periods. The first transfer that a
 copy takes is the one sampled at the third rising edge that samples
-``rst_ni`` high. The configuration pass-through flops have no reset, so a copy
-in reset still forwards the stream to the copies below it.
+``rst_ni`` high. The synchronizer drives the reset of every register, the
+spare flops' included, through the block's own buffer tree
+(specification, section Reset tree). The configuration pass-through flops
+have no reset, so a copy in reset still forwards the stream to the copies
+below it.
 
 The chip drives ``scan_en_i`` and ``test_mode_i`` of copy 0 only. Each copy
 passes a buffered copy to the next through the abutment, so both settle
@@ -290,9 +295,41 @@ through four copies and are held static within each mode:
 
 Test mode bypasses the reset synchronizer, so the tester drives every
 flop's reset directly. The eight scan chains enter at copy 0 and leave at
-copy 3. In run 18's layout a copy's chains hold 413 flops each (409 in
-chain 7), so a column chain is 1,652 flops long (1,636 in chain 7) with one
-lockup latch per copy (own check ``scan-shift``).
+copy 3. Each copy's 57 spare flops are stitched into its chains, so in
+run 20's layout a copy's chain holds 415 to 425 flops and a column chain
+1,660 to 1,700, with one lockup latch per copy (own check ``scan-shift``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain
+     - Flops in a copy
+     - Flops in the column
+   * - 0
+     - 425
+     - 1,700
+   * - 1
+     - 417
+     - 1,668
+   * - 2
+     - 420
+     - 1,680
+   * - 3
+     - 420
+     - 1,680
+   * - 4
+     - 415
+     - 1,660
+   * - 5
+     - 416
+     - 1,664
+   * - 6
+     - 424
+     - 1,696
+   * - 7
+     - 420
+     - 1,680
 
 BIST port
 =========
@@ -327,15 +364,17 @@ Power
 
 The block's supply pins are full-height TopMetal1 straps, 2.2 um wide, on
 a 75.6 um pitch: 12 VDD straps from x = 60.38 um and 13 VSS straps from
-x = 22.58 um (left edges, run 18's LEF). The block draws nothing on
+x = 22.58 um (left edges, run 20's LEF). The block draws nothing on
 TopMetal2, which belongs to the chip's grid. The chip's grid must join
-every strap from TopMetal2.
+every strap from TopMetal2. The free sites inside the outline hold
+decoupling cells between ``VDD`` and ``VSS`` (specification, section
+Power grid).
 
 The static drop budget is 3% of the supply on each rail, from the chip's
-supply to every cell. Run 18's sign-off report reads the block's own
-share at 0.073% on VSS (0.873 mV) and 0.060% on VDD (0.716 mV), with ideal
-supplies on the TopMetal1 pins, at the workload power of 10.5 mW (typical
-corner). This leaves the chip's grid 2.93% on each rail from its supply to
+supply to every cell. Run 20's sign-off report reads the block's own
+share at 0.057% on VSS (0.683 mV) and 0.106% on VDD (1.27 mV), with ideal
+supplies on the TopMetal1 pins, at the workload power of 11.2 mW (typical
+corner). This leaves the chip's grid 2.89% on each rail from its supply to
 the straps.
 
 Keep-outs
@@ -343,7 +382,7 @@ Keep-outs
 
 The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline, so
 the chip routes nothing across a copy below TopMetal2. TopMetal2 is free
-over the column for the chip's grid, and run 18's GDS has no shape on it
+over the column for the chip's grid, and run 20's GDS has no shape on it
 (own check ``no-topmetal2``). Nothing may be placed between two copies,
 because their outlines touch.
 
@@ -382,25 +421,36 @@ equal too (the GDS with its dates cleared). ``make views-commit`` copies
 the LEF and the three Liberty models to ``views/``, and every run of the
 sign-off command checks that the committed copies equal the ones just
 built, so they must be renewed and committed with each new layout. The
-copies now in ``views/`` were committed from the build of run 17, which
-run 18 rebuilt.
+copies now in ``views/`` were committed from the candidate build of commit
+936eab4 (run 19) after its ECO stage, which run 20 rebuilt.
 
 In the Liberty models an output pin's capacitance is its net inside the
 block, and the output arcs are indexed by the whole net capacitance, so a
 timer adds the pin's capacitance to the load outside, as OpenSTA does. The
 models carry no on-chip-variation derate. The chip's own derate applies to
-them. Every figure of run 18's models lies within 26 ps of the routed
+them. Every figure of run 20's models lies within 24 ps of the routed
 block at all three corners (own check ``liberty-match``). The largest
-differences are at fast, where the model reads the ten ``rs_*`` outputs 22
-to 26 ps late, and at slow, where it reads the 32 ``bist_dout_o`` outputs
-21 to 26 ps late.
+differences are at slow, where the model reads the 32 ``bist_dout_o``
+outputs 19 to 24 ps late and the ten ``rs_*`` outputs 21 to 23 ps late,
+and at fast, where it reads ``cfg_data_o[14]`` 24 ps late.
 
 The plain SDC names one register as the reference of every port delay, the
 one nearest the mean clock arrival at all three corners, where a mode file
-takes the one nearest the mean at the corner timed. On run 18's layout the
-plain SDC gives the worst setup and hold slack of the mode files, and
-every port figure, within 1.5 ps in both modes at slow and fast (own check
-``sdc-equivalence``). In function at slow both read +0.5516 ns of setup
-and +0.1434 ns of hold slack. The views' SPEF gives every port path and
-clock pin within 0.1 ps of the sign-off command's extraction at all three
-corners (own check ``port-parasitics`` on run 18's layout).
+takes the one nearest the mean at the corner timed. On run 20's layout no
+register lies within 2 ps of the mean at all three corners, so the plain
+SDC fails the own check ``sdc-equivalence``, which allows 2.0 ps, on 777
+figures. At fast, 748 figures in the two modes, on ports of every group,
+differ from the mode files' by 2.5 to 2.9 ps. There the plain SDC gives the
+outputs 2.8 to 2.9 ps more setup slack and the inputs 2.5 to 2.6 ps more
+hold slack than the mode files, and the inputs' setup and the outputs' hold
+slack about as much less. At slow the differences run the other way and
+are at most 2.0 ps, and the check counts 29 figures that differ by 2.0 ps
+(ten in function, 19 in shift) as over the limit. In function at
+slow both read +0.5143 ns of setup and +0.1467 ns of hold slack, and in
+shift at slow both read the same hold slack. In shift at slow the plain SDC
+reads the worst setup slack, that of ``scan_out_o[5]``, 2.0 ps lower. At
+fast it reads the worst setup slack 2.8 ps higher in function and 2.9 ps
+higher in shift, and the worst hold slack, that of ``bist_en_i``, 2.6 ps
+higher in both modes. The views' SPEF gives every port path and clock pin
+within 0.1 ps of the sign-off command's extraction at all three corners
+(own check ``port-parasitics`` on run 20's layout).

@@ -647,6 +647,27 @@ The spares serve only changes after tape-out, so they count toward no
 size figure. Cell counts and areas in this document exclude them unless
 they are named.
 
+In release 1.3 (run 20) the grid gives 49 clusters, and 8 more are added
+in the channels and along the macro column, so the block holds 57
+clusters with 456 gates, 2.1% of its 21,741 other cells: 57 each of
+``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2`` and
+``sg13g2_sdfrbpq_1``, 29 ``sg13g2_a21oi_1`` and 28 ``sg13g2_o21ai_1``,
+with 57 diodes and 114 ties. On the final layout the farthest logic cell
+lies 99.6 um from a cluster centre, the configuration handler within
+86.6 um and the output registers within 69.7 um (own check
+``spare-cells``).
+
+The spare flops cost power, because each is a sink of the free clock
+tree, and most lie apart from other flops. With them the free tree has
+155 buffers against 117 in release 1.2 and draws 2.13 mW against
+1.69 mW on the workload (run 20). The registers draw 3.13 mW against
+2.84 mW, of which the 57 spare flops account for about 0.05 mW at the
+mean register's power. The rest of that rise was not traced. Parking the
+spare flops behind a clock gate with its enable tied off would save most
+of the tree's share, at the cost of one more metal change when a flop is
+taken into use. This release keeps them on the free tree.
+
 Power grid
 ----------
 
@@ -690,6 +711,34 @@ files:
 
 The netlist leaves out the n-well junction and the rails, so a drawn cell
 has somewhat more.
+
+In release 1.3 (run 20) the pass placed 36,338 ``sg13g2_decap_8`` and
+3,776 ``sg13g2_decap_4``. The antenna repair after the route takes out
+the cells beside the gates of a net that breaks the rule, to give its
+diodes room (628 cells, fill cells among them, for 11 nets), and the ECO
+stage those around the two cells it upsizes (84 cells), so the final
+layout holds 35,941 and 3,699. The block has one supply, and the
+macros' ``VDDARRAY!`` joins ``VDD``, so all of it lies between ``VDD`` and
+``VSS``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Typical
+     - Slow
+     - Fast
+   * - capacitance between ``VDD`` and ``VSS``
+     - 1.34 nF
+     - 1.28 nF
+     - 1.39 nF
+   * - leakage of the decoupling cells
+     - 29.9 uW
+     -
+     -
+
+The figures are the counts times the per-cell values above.
 
 Clocking
 ========
@@ -800,9 +849,11 @@ in the build. Otherwise every clock net runs at the full clock rate and
 other nets at the tool's default activity, which gives the free tree's
 power exactly and bounds the rest.
 
-In release 1.2 (run 18) the tree holds these buffers, and the sign-off
-command's power report gives them 2.04 mW of the block's 10.46 mW on the
-workload at typical (6.74 mW of 15.18 mW in release 1.1):
+In release 1.3 (run 20) the tree holds these buffers, and the sign-off
+command's power report gives them 2.48 mW of the block's 11.23 mW on the
+workload at typical (2.04 mW of 10.46 mW in release 1.2, 6.74 mW of
+15.18 mW in release 1.1). The 57 spare flops are sinks of the free tree
+(section Spare cells):
 
 .. list-table::
    :header-rows: 1
@@ -813,17 +864,17 @@ workload at typical (6.74 mW of 15.18 mW in release 1.1):
      - ``sg13g2_buf_4``
      - Power
    * - ahead of every gate (stages 1 to 10 from the pin)
-     - 42
-     - 75
-     - 1.69 mW
+     - 56
+     - 99
+     - 2.13 mW
    * - behind a gate (stages 5 to 11)
      - 731
-     - 36
+     - 35
      - 0.35 mW
 
-The flops' clock arrives 1.288 to 1.801 ns after the pin at slow (own
-check ``clock-tree``), with 0.513 ns of skew, and its slew at the flops
-is at most 97 ps at typical (sign-off).
+The flops' clock arrives 1.323 to 1.860 ns after the pin at slow (own
+check ``clock-tree``), with 0.537 ns of skew, and its slew at the flops
+is at most 85 ps at typical (sign-off).
 
 Reset tree
 ----------
@@ -856,3 +907,35 @@ The reset is static on the workload, so the tree costs leakage and area
 only. Own check ``reset-tree`` reads the slew at every sink on the
 extracted layout at slow in both modes, fails above 0.3 ns or above a
 fanout of 8, and counts the tree's cells and power.
+
+In release 1.3 (run 20) the tree has 479 buffers in four levels below
+the root: 388 ``sg13g2_buf_2`` leaves, 82 ``sg13g2_buf_4``, 8
+``sg13g2_buf_8`` and the ``sg13g2_buf_16`` root. They replace 539
+buffers, 532 of them ``sg13g2_buf_1``, that placement's repair had built
+in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.2 (run 18)
+     - Release 1.3 (run 20)
+   * - worst slew at a register, slow, extracted (own check)
+     - 0.916 ns
+     - 0.206 ns
+   * - recovery slack, slow, func
+     - 2.65 ns
+     - 5.18 ns
+   * - removal slack, fast, func
+     - 0.43 ns
+     - 0.65 ns
+   * - leakage of the tree, typical
+     -
+     - 0.09 uW
+
+Recovery is met in both modes at every corner (worst 5.18 ns in func and
+5.44 ns in shift, at slow), and removal in func at every corner (worst
+0.65 ns at fast). The sign-off timing of shift mode reports no removal
+check. The tree draws 0.13 uW on the workload at typical, most
+of it leakage.
