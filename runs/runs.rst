@@ -220,3 +220,12 @@ method) at the end of detailed routing.
      - 0
      - 22,368
      - 399,620
+   * - 20
+     - release 1.3, ``make signoff`` with ``--release`` (SIGNOFF FAIL on one planted fault)
+     - +0.514
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 22,368
+     - 399,620

@@ -11,64 +11,104 @@ configuration packet stream and eight scan chains pass from its north edge
 to its south edge at identical offsets, so copies abut and chain. Five
 512x32 SRAMs hold the survivors and the 52-branch byte deinterleaver.
 
-![routed layout of release 1.2 (run 18)](runs/tdi_layout.png)
+![routed layout of release 1.3 (run 20), spare clusters framed in magenta](runs/tdi_layout.png)
 
-## Release 1.2
+## Release 1.3 (not signed off)
 
-Release 1.2 is commit cd11776. Its release run (run 18, record in
-runs/18-release-1.2.rst) ended in **SIGNOFF PASS** with the release bars,
-32 checks passed and none open (frozen and levels not applicable), so it
-is **signed off**. A clean clone of cd11776
-beside the locked limits, with an empty `build/`, ran one
-`make signoff SIGNOFF_ARGS=--release`: the layout rebuilt from the RTL, the
-views, the sign-off command, the project's own checks and the field run on
-the RTL, all passing (132 minutes, exit 0). The field run on the release
-netlist ran beside it, outside `make signoff`. Every figure in the table
-comes from run 18.
+Release 1.3 is commit 7355687. Its release run (run 20, record in
+runs/20-release-1.3.rst) ended in **SIGNOFF FAIL**: 31 checks passed and
+one failed, so release 1.3 is **not signed off**. The failed check is
+`faults`, and only in its planted fault `output_delay_in_plain_sdc`: the
+own check `sdc-equivalence` must pass on the clean design before the fault
+can be shown to break it, and on this layout it fails (see below). Every
+other check of the sign-off command passed, DRC and LVS with the
+decoupling cells and spares in. A clean clone of 7355687 beside the locked
+limits, with an empty `build/`, ran one `make signoff SIGNOFF_ARGS=--release`:
+the layout rebuilt from the RTL, the views, the sign-off command, the
+project's own checks and the field run on the RTL (135 minutes, exit
+status 2). Every own check and the field run on the RTL passed except
+`sdc-equivalence`. The field run on the release netlist ran beside it,
+outside `make signoff`. Every figure in the table comes from run 20 unless it names
+another run.
 
-Release 1.2 has a clock tree planned for power (the specification, section
-Clock tree; trials in the record of run 17) and draws 10.46 mW on the
-workload at typical, 31% less than release 1.1's 15.18 mW. The RTL, the
-testbench and every constraint are those of release 1.1. Release 1.1
-(commit 18a78e2, run 16, signed off) stays buildable from its commit.
+Release 1.2 (commit cd11776, run 18) stays the signed-off release, and
+release 1.1 (commit 18a78e2, run 16) is signed off too. Both stay buildable
+from their commits.
+
+Release 1.3 adds what the block needs for its life after tape-out, with the
+RTL and the constraints of release 1.2:
+
+- 57 spare clusters of 8 gates (456 gates, with a diode and two ties each)
+  on a 140 um grid, every logic cell within 99.6 um of one. The spare
+  flops are clocked, reset and on the scan chains (specification, section
+  Spare cells).
+- Decoupling cells in every free gap of four sites or more, placed ahead
+  of the detailed route: 1.34 nF between `VDD` and `VSS` at typical
+  (specification, section Power grid).
+- A reset tree built from the synchroniser, 479 buffers in four levels,
+  with at most 0.206 ns of slew at a register at slow where release 1.2's
+  repair chains gave 0.916 ns (specification, section Reset tree).
+- Placement buffers every SRAM pin that a weak gate drives, and the ECO
+  stage upsizes a driver over 85% of its capacitance limit (two in this
+  build).
+- The testbench checks the exact byte count after a restart in every run
+  that restarts, and reads back the deinterleaver's words through BIST,
+  which catches one more mutant.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV | +0.552 ns | sign-off, run 18 |
-| Hold, func, fast | 0.05 ns uncertainty | +0.018 ns | sign-off, run 18 |
-| Scan shift, slow and fast | 20.0 ns | setup +2.650 ns, hold +0.077 ns | sign-off, run 18 |
-| Clock insertion, slow | at most 2.7 ns | 1.288 to 1.801 ns at every register | own check, run 18 |
-| Register skew | at most 0.6 ns | 0.513 ns at slow, 0.178 ns at fast | own check, run 18 |
-| Clock slew at registers, typical | at most 150 ps | 97 ps | sign-off, run 18 |
-| Port budgets and port skew | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes, port skew 0.187 ns | sign-off, run 18 |
-| Slew, capacitance, fanout | Liberty and fanout 8 | every pin within; worst SRAM input 0.432 ns against 0.5952 ns | sign-off, run 18 |
-| Static IR drop | at most 3% per rail | 0.073% (0.87 mV) | sign-off, run 18 |
-| DRC, LVS, antennas | clean | clean | sign-off, run 18 |
-| Outline | 971.04 x 1456.56 um, frozen | 971.04 x 1456.56 um, 57.7% routed | sign-off, run 18 |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, run 18 |
-| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, run 18 |
-| Liberty against layout | within 50 ps | 315 figures at each corner, worst 26 ps (bist_dout_o at slow, rs_byte_o at fast) | own check, run 18 |
-| Four copies in a column | every abutment path met | worst setup 2.01 ns (func, slow), hold 0.45 ns (fast) | own check, run 18 |
-| Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 18 |
-| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 18 |
-| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the final netlist | sign-off, field runs, run 18 |
-| Cells | 36,000 planned | 17,557 synthesized, 21,713 placed | sign-off, run 18 |
-| Mutants, coverage | 85% and 70%, 90% | 90% and 90%, 99.6% lines and 98.8% branches | sign-off, run 18 |
-| Power on the workload | at most 11.4 mW (25% below release 1.1) | 10.46 mW at typical | sign-off, run 18 |
+| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV, at least 0.3 ns kept | +0.514 ns | sign-off, run 20 |
+| Hold, func, fast | 0.05 ns uncertainty | +0.037 ns | sign-off, run 20 |
+| Scan shift, slow and fast | 20.0 ns | setup +3.874 ns, hold +0.037 ns | sign-off, run 20 |
+| Clock insertion, slow | at most 2.7 ns | 1.323 to 1.860 ns at every register | own check, run 20 |
+| Register skew | at most 0.6 ns | 0.537 ns at slow, 0.213 ns at fast | own check, run 20 |
+| Clock slew at registers, typical | at most 150 ps | 85 ps | sign-off, run 20 |
+| Port budgets and port skew | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes, port skew 0.223 ns | sign-off, run 20 |
+| Slew, capacitance, fanout | Liberty and fanout 8 | every pin within; worst SRAM input 0.384 ns against 0.5952 ns | sign-off, run 20 |
+| Reset slew at the registers, slow | at most 0.3 ns | 0.206 ns; recovery +5.18 ns, removal +0.65 ns | own check and sign-off, run 20 |
+| Static IR drop | at most 3% per rail | 0.106% (1.27 mV on VDD) | sign-off, run 20 |
+| DRC, LVS, antennas | clean | clean, with the decoupling cells | sign-off, run 20 |
+| Outline | 971.04 x 1456.56 um, frozen | 971.04 x 1456.56 um, 58.6% routed | sign-off, run 20 |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, run 20 |
+| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, run 20 |
+| Liberty against layout | within 50 ps | 315 figures at each corner, worst 24 (bist_dout_o at slow, cfg_data_o at fast) ps | own check, run 20 |
+| Four copies in a column | every abutment path met | worst setup 1.98 ns (func, slow), hold 0.39 ns (fast) | own check, run 20 |
+| Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 20 |
+| Plain SDC against the mode files | within 2 ps (own tolerance) | fails: 777 port figures over 2.0 ps, largest 2.9 ps at fast | own check, run 20 |
+| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 20 |
+| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL; on the release netlist it was still running when this was written | sign-off, field runs, run 20 |
+| Bench time | all runs under 40 s together | 37.4 s of simulation | sign-off, run 20 |
+| Cells | 36,000 planned | 17,557 synthesized, 22,368 placed, of which 627 are spare gates, diodes and ties | sign-off and own check, run 20 |
+| Spare cells | about 2% of the placed cells, each logic cell within about 100 um | 456 gates (2.1% of 21,741), worst 99.6 um | own check, run 20 |
+| Decoupling | total capacitance on each rail | 1.34 nF between VDD and VSS at typical (35,941 `sg13g2_decap_8`, 3,699 `sg13g2_decap_4`) | cells in run 20's layout, per-cell AC analysis |
+| Mutants, coverage | 85% and 70%, 90% | 93% and 90%, 99.6% lines and 98.8% branches | sign-off, run 20 |
+| Power on the workload | at most 11.4 mW | 11.23 mW at typical | sign-off, run 20 |
+
+Spare counts by cell: 57 each of `sg13g2_inv_1`, `sg13g2_nand2_1`,
+`sg13g2_nor2_1`, `sg13g2_xor2_1`, `sg13g2_mux2_1`, `sg13g2_buf_2` and
+`sg13g2_sdfrbpq_1`, 29 `sg13g2_a21oi_1` and 28 `sg13g2_o21ai_1`, with 57
+`sg13g2_antennanp` and 114 `sg13g2_tielo`. The spares count toward no
+size figure of the specification.
 
 Power by class, from the sign-off power report of each release
 (`scripts/power_classes.py`, with the tree's buffers as
 `flow/cts_report.tcl` lists them on the final layout):
 
-| Class | Release 1.1 (run 16) | Release 1.2 (run 18) |
-|---|---|---|
-| clock tree buffers ahead of the gates | 291 cells, 6.02 mW | 117 cells, 1.69 mW |
-| clock tree buffers behind a gate | 1,075 cells, 0.72 mW | 767 cells, 0.35 mW |
-| SRAMs | 5, 4.22 mW | 5, 4.22 mW |
-| registers | 3,308, 2.85 mW | 3,308, 2.84 mW |
-| clock gates | 135, 0.26 mW | 135, 0.25 mW |
-| other logic | 1.11 mW | 1.12 mW |
-| total | 15.18 mW | 10.46 mW |
+| Class | Release 1.1 (run 16) | Release 1.2 (run 18) | Release 1.3 (run 20) |
+|---|---|---|---|
+| clock tree buffers ahead of the gates | 291 cells, 6.02 mW | 117 cells, 1.69 mW | 155 cells, 2.13 mW |
+| clock tree buffers behind a gate | 1,075 cells, 0.72 mW | 767 cells, 0.35 mW | 766 cells, 0.35 mW |
+| SRAMs | 5, 4.22 mW | 5, 4.22 mW | 5, 4.22 mW |
+| registers | 3,308, 2.85 mW | 3,308, 2.84 mW | 3,365, 3.13 mW |
+| clock gates | 135, 0.26 mW | 135, 0.25 mW | 135, 0.25 mW |
+| other logic | 1.11 mW | 1.12 mW | 1.16 mW |
+| total | 15.18 mW | 10.46 mW | 11.23 mW |
+
+The 57 spare flops are sinks of the free clock tree and mostly lie apart
+from other flops, so the free tree grew by 38 buffers and 0.44 mW. The
+registers drew 0.29 mW more, of which the spare flops explain about
+0.05 mW; the rest was not traced. The decoupling cells leak 29.9 uW at
+typical and the reset tree 0.09 uW.
 
 The survivor SRAMs' 1.94 mW each is what the traceback needs: on the
 workload run every survivor access serves a decoded byte (34 reads a
@@ -77,58 +117,77 @@ sram-accesses`), so the RTL is unchanged.
 
 ## What is closed and what is open
 
-Closed in run 18: setup, hold, scan, clocks, port budgets, slew,
+Closed in run 20: setup, hold, scan, clocks, port budgets, slew,
 capacitance and fanout at every corner, DRC, LVS, antennas, IR drop,
 equivalence, crossings, the bench and its gate-level runs, coverage and
-mutants, the committed views against the rebuilt ones, the record, the
-twelve planted faults, and every own check: scan shift, X after reset,
-clock tree, abutment, LEF offsets, TopMetal2, Liberty match at three
-corners, port parasitics, the plain SDC against the mode files, and four
-copies in a column. The workload power of 10.46 mW meets the aim of at
-most 11.4 mW, which the sign-off command does not judge. `signoff/pending`
-is empty.
+mutants, the committed views against the rebuilt ones, the record, eleven
+of the twelve planted faults, the reset slew, the spare count and reach,
+and the workload power of 11.23 mW against the aim of at most 11.4 mW,
+which the sign-off command does not judge.
+Every own check passed but `sdc-equivalence`: scan shift, X after reset,
+clock tree, reset tree, spare cells, abutment, LEF offsets, TopMetal2,
+Liberty match at three corners, port parasitics, and four copies in a
+column. `.ci/run` passed on commit 7355687 in a fresh clone with an empty
+HOME (11 minutes).
+
+Open: release 1.3 is not signed off, because own check `sdc-equivalence`
+fails on its layout and the planted fault that breaks the plain SDC
+therefore cannot be shown. The plain SDC needs a form that matches the
+mode files at every corner (one plain SDC for each corner would do), or a
+tolerance derived from the reference register's spread rather than the
+2 ps taken from run 06. Then a new release run is needed.
+`signoff/pending` holds the two rows of this miss.
 
 Not done, not applicable, or noticed:
 
-- The hold slack left at fast is 18 ps (69 ps in release 1.1), on the
-  BIST data register ahead of an SRAM input. The final netlist holds 453
-  hold cells against 441: the tree repair inserted 364 (417), and the
-  repair at global route 89 (24).
-- The skew at slow is 0.513 ns against 0.362 ns in release 1.1, within
-  the 0.6 ns allowed. The earliest flops (1.29 ns) are in the input
-  stage, the latest (1.80 ns) in traceback engine 1. The branches were
-  not balanced by hand after the tree builder.
-- The root keeps 17 delay buffers (`sg13g2_buf_8`), which balance the
-  flops ahead of every gate against those behind one. The buffers behind
-  a gate are still `sg13g2_buf_8`, because the tree builder uses the root
-  buffer there too.
-- The reset's distribution is as in release 1.1: the synchroniser's
-  output reaches the flops through chains of `sg13g2_buf_1` that repair
-  built, with recovery slack of 2.65 ns at slow. A designed reset tree
-  was not built in this release.
+- Own check `sdc-equivalence` fails. The plain SDC of the views names one
+  reference register for all three corners, where each mode file takes
+  the register nearest the mean clock arrival at the corner it is timed
+  at. On this tree the two differ by up to 2.9 ps at fast, so 748 port
+  figures at fast differ from the mode files' by 2.5 to 2.9 ps, against
+  the check's 2.0 ps. At fast the plain SDC reads the worst hold slack
+  (`bist_en_i`) 2.6 ps higher than the mode files. At slow 29 figures
+  fail at exactly 2.0 ps, because the check compares four-decimal figures
+  in floating point. The tolerance and the comparison were left as they
+  are.
+- The spare flops cost about 0.44 mW of clock tree power. Parking them
+  behind a clock gate whose enable is tied off would save most of it, at
+  the price of one more metal change when one is taken into use. The
+  register class also rose 0.29 mW, and most of that was not traced.
+- The hold slack left at fast is 37 ps, on `bist_en_i` (18 ps in release
+  1.2).
+- The VDD static drop rose from 0.72 to 1.27 mV while VSS fell; the cause
+  was not traced.
+- The ECO stage's detailed route began with 1,607 Metal1 spacing
+  violations after two cell swaps and cleared them in its own iterations;
+  their cause was not traced.
+- The flow's parasitics estimate at global route reads setup about
+  0.28 ns worse than sign-off. The via resistance of the platform's RC
+  file (2 against 20 ohm) does not explain it (runs/18-parasitics-estimate.rst),
+  so the RC is unchanged.
+- The global-route database of two clean runs differs in the pin-access
+  numbering of five diodes, and nothing reaches the layout
+  (runs/18-global-route-database.rst).
+- The hand-off netlist leaves out the antenna diodes and the spare diodes
+  (physical-only cells), while the SPEF routes through their pins. The
+  column check puts them back; a chip-level timing run on the views must
+  do the same.
+- The root keeps 17 delay buffers, and the buffers behind a gate are still
+  `sg13g2_buf_8`, as in release 1.2.
 - `clock-slew`, the own check of a clock-slew limit in the SDC, is not
   applicable: no constraint file limits the clock slew. The sign-off
   command's `clocks` check judges the slew against the specification's
   150 ps.
+- Four mutants survive (28 of 30 caught over all modules);
+  doc/verification.rst (section Mutants and coverage) lists each with the
+  runs tried and what the mutants check records for it. The catch of the
+  engine 1 mutant depends on where a stop falls in the bist run.
 - The record that the release run compared against (`runs/signoff.csv`)
-  comes from a `--record` run on a build of commit 59418a0 (run 17),
-  because the sign-off command refuses `--record` beside `--release`. In
-  that run the planted fault `macro_out_of_its_gap` failed without its
-  fault, since the floorplan check could not read a continued line of
-  `flow/config.mk`. Commit cd11776 fixed the check and changes nothing
-  that a flow stage reads. A `--record` run of its own on run 18's build
-  passed (SIGNOFF PASS) and wrote a `runs/signoff.csv` equal to the
-  committed one byte for byte.
-- The field run on the final netlist (`make bench-field-netlist`) takes
-  about an hour of simulation, so it is not part of `make signoff`. It
-  passed on run 18's release netlist (1,833,690 clocks, 65,376 of 65,376
-  bytes, 4,159 s of simulation).
-- The bench's runs took 39.0 s of simulation together in run 18, under the
-  sign-off command's 40 s note. Shortening them cut the epoch after a
-  restart in the framing, reset and enable runs, so only the BIST run
-  checks an exact byte count after a restart.
-- Five mutants survive (90% caught); doc/verification.rst (section
-  Mutants and coverage) lists each and why no run catches it.
+  came from a `--record` run on the candidate build before its ECO fix
+  (run 19), because the sign-off command refuses `--record` beside
+  `--release`; every figure lay within 2% of it. A `--record` run of the
+  recorded groups on run 20's build then wrote the `runs/signoff.csv`
+  that is committed now.
 - The sign-off command's copy of the project for a planted fault keeps
   only `report.json` of a folder that holds one, even for files that a
   fault lists under `needs`. The port-parasitics check therefore reads its
@@ -164,7 +223,7 @@ database, and the floorplan check.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang,
-Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in
+Verilator, Icarus Verilog, KLayout, ngspice and Python 3, with the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`. `build/` is not committed.
 
 ## Documents
@@ -174,5 +233,5 @@ Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in
 - doc/integration.rst: integration notes for the column
 - doc/design_review.rst: the review table
 - doc/verification.rst: model, vectors and testbench runs
-- views/: the committed LEF and Liberty views of release 1.2 (generated by `make views`)
+- views/: the committed LEF and Liberty views of release 1.3 (generated by `make views`)
 - runs/: the run table and records
