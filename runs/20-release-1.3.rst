@@ -173,6 +173,15 @@ setup +0.514 ns (was +0.517), hold +0.037 ns (0.037), power 11.232 mW
 Field run on the release netlist
 ================================
 
-``make bench-field-netlist`` (2 threads) started once the ECO stage had
-written the final netlist. It had not finished when this record was
-written.
+``make bench-field-netlist`` (the kit's cell models with 100 ps on each
+flop output, 2 threads), outside ``make signoff`` and started once the ECO
+stage had written the final netlist, on this build's final netlist:
+
+.. code-block:: text
+
+   run field: 304950 stimulus lines, 65376 expected bytes in 1 epochs, channel 0, period 8.510 ns
+   epoch 0: 65376 of 65376 bytes, complete
+   FIGURE cycles 1833690
+   BENCH PASS
+
+It took 73 minutes, exit 0.

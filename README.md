@@ -76,7 +76,7 @@ RTL and the constraints of release 1.2:
 | Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 20 |
 | Plain SDC against the mode files | within 2 ps (own tolerance) | fails: 777 port figures over 2.0 ps, largest 2.9 ps at fast | own check, run 20 |
 | Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 20 |
-| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL; on the release netlist it was still running when this was written | sign-off, field runs, run 20 |
+| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the release netlist (1,833,690 clocks, 65,376 of 65,376 bytes) | sign-off, field runs, run 20 |
 | Bench time | all runs under 40 s together | 37.4 s of simulation | sign-off, run 20 |
 | Cells | 36,000 planned | 17,557 synthesized, 22,368 placed, of which 627 are spare gates, diodes and ties | sign-off and own check, run 20 |
 | Spare cells | about 2% of the placed cells, each logic cell within about 100 um | 456 gates (2.1% of 21,741), worst 99.6 um | own check, run 20 |
