@@ -408,9 +408,10 @@ Hand-off views
    * - ``tdi_slow.spef``, ``tdi_typ.spef``, ``tdi_fast.spef``
      - parasitics, with the capacitance 12% above and below nominal at
        slow and fast
-   * - ``constraints/tdi_func.sdc``, ``constraints/tdi_shift.sdc``
-     - the constraints of each mode as plain SDC, with every port, delay
-       and reference pin written out
+   * - ``constraints/tdi_func_slow.sdc`` and the five others
+     - the constraints of each mode (``func``, ``shift``) at each corner
+       (``slow``, ``typ``, ``fast``) as plain SDC, with every port, delay
+       and reference pin written out: time a corner with its own file
    * - ``pin_order.cfg``
      - the pin order that placed the pins
 
@@ -434,23 +435,22 @@ differences are at slow, where the model reads the 32 ``bist_dout_o``
 outputs 19 to 24 ps late and the ten ``rs_*`` outputs 21 to 23 ps late,
 and at fast, where it reads ``cfg_data_o[14]`` 24 ps late.
 
-The plain SDC names one register as the reference of every port delay, the
-one nearest the mean clock arrival at all three corners, where a mode file
-takes the one nearest the mean at the corner timed. On run 20's layout no
-register lies within 2 ps of the mean at all three corners, so the plain
-SDC fails the own check ``sdc-equivalence``, which allows 2.0 ps, on 777
-figures. At fast, 748 figures in the two modes, on ports of every group,
-differ from the mode files' by 2.5 to 2.9 ps. There the plain SDC gives the
-outputs 2.8 to 2.9 ps more setup slack and the inputs 2.5 to 2.6 ps more
-hold slack than the mode files, and the inputs' setup and the outputs' hold
-slack about as much less. At slow the differences run the other way and
-are at most 2.0 ps, and the check counts 29 figures that differ by 2.0 ps
-(ten in function, 19 in shift) as over the limit. In function at
-slow both read +0.5143 ns of setup and +0.1467 ns of hold slack, and in
-shift at slow both read the same hold slack. In shift at slow the plain SDC
-reads the worst setup slack, that of ``scan_out_o[5]``, 2.0 ps lower. At
-fast it reads the worst setup slack 2.8 ps higher in function and 2.9 ps
-higher in shift, and the worst hold slack, that of ``bist_en_i``, 2.6 ps
-higher in both modes. The views' SPEF gives every port path and clock pin
+Each plain SDC names one register as the reference of every port delay:
+the register nearest the mean clock arrival at its corner, which is the
+one that the mode file takes when that corner is timed alone. The files
+therefore differ by corner. On this layout the reference is a register of
+``u_acs/g_row[1]`` at slow, of ``u_acs/g_row[2]`` at typical and of
+``u_acs/g_row[7]`` at fast. A plain SDC read at another corner than its
+own moves every port figure by the spread of the two registers' arrivals
+at that corner, up to 2.9 ps on this layout. Each file is written in an
+OpenROAD session with its corner alone. The own check ``sdc-equivalence``
+times every port path and clock pin with each plain SDC and with the mode
+file, at every corner and in both modes, on the views' SPEF. It allows
+0.1 ps, the last digit of its tables. On the candidate build of this
+layout (the build that run 20 rebuilt), all 42,690 figures were equal.
+An earlier form, one plain SDC for every corner with a register chosen
+nearest the mean at all three, failed this check in run 20 by up to
+2.9 ps at fast.
+The views' SPEF gives every port path and clock pin
 within 0.1 ps of the sign-off command's extraction at all three corners
 (own check ``port-parasitics`` on run 20's layout).

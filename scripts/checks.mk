@@ -130,26 +130,26 @@ port-parasitics:
 	cat $(CHECKS)/port_parasitics/result.txt; \
 	exit $$status
 
-# the plain SDC of the views against the mode files, on the views' SPEF. The plain SDC names one
-# reference register for all three corners, where a mode file takes the one nearest the mean
-# arrival at the corner it is timed at, so port figures may differ by the spread of the two
-# registers' arrivals (under 1 ps on run 06's layout): 2 ps is allowed.
+# the plain SDC of the views against the mode files, on the views' SPEF, at every corner and in
+# both modes. Each plain SDC is written with one corner loaded and names the reference register
+# that the mode file takes at that corner, so the figures must agree to the tables' last digit:
+# 0.1 ps allows for the six digits of the written delays.
 sdc-equivalence:
 	@rm -rf $(CHECKS)/sdc_equivalence && mkdir -p $(CHECKS)/sdc_equivalence
 	@status=0; pairs=""; \
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  for mode in func shift; do \
 	    out=$(CHECKS)/sdc_equivalence/$${corner}_$$mode; \
 	    $(call port_timing,$$corner,$$mode,$(CHECK_ODB),$(CHECK_VIEWS)/tdi_$$corner.spef,constraints/tdi_$$mode.sdc,$${out}_mode.tsv) \
 	    mode_file=$$!; \
-	    $(call port_timing,$$corner,$$mode,$(CHECK_ODB),$(CHECK_VIEWS)/tdi_$$corner.spef,$(CHECK_VIEWS)/constraints/tdi_$$mode.sdc,$${out}_plain.tsv) \
+	    $(call port_timing,$$corner,$$mode,$(CHECK_ODB),$(CHECK_VIEWS)/tdi_$$corner.spef,$(CHECK_VIEWS)/constraints/tdi_$${mode}_$$corner.sdc,$${out}_plain.tsv) \
 	    plain=$$!; \
 	    wait $$mode_file || { echo "sdc-equivalence FAIL: $$corner $$mode, mode file: see $${out}_mode.log"; status=1; }; \
 	    wait $$plain || { echo "sdc-equivalence FAIL: $$corner $$mode, plain SDC: see $${out}_plain.log"; status=1; }; \
 	    pairs="$$pairs --pair $$corner/$$mode $${out}_mode.tsv $${out}_plain.tsv"; \
 	  done; \
 	done; \
-	python3 scripts/timing_compare.py --check sdc-equivalence --tolerance 0.002 $$pairs \
+	python3 scripts/timing_compare.py --check sdc-equivalence --tolerance 0.0001 $$pairs \
 	  >$(CHECKS)/sdc_equivalence/result.txt || status=1; \
 	cat $(CHECKS)/sdc_equivalence/result.txt; \
 	exit $$status

@@ -9,6 +9,11 @@ parser.add_argument("--tolerance", type=float, required=True, help="ns")
 parser.add_argument("--pair", nargs=3, action="append", required=True, metavar=("LABEL", "REFERENCE", "OTHER"))
 parser.add_argument("--only", help="compare only these figures, separated by commas")
 args = parser.parse_args()
+# the tables give four decimals of a nanosecond, so figures and the tolerance are compared in
+# whole tenths of a picosecond: in floating point, a difference equal to the tolerance could
+# fall on either side of it
+TENTHS = 10000
+tolerance = round(args.tolerance * TENTHS)
 wanted = set(args.only.split(",")) if args.only else None
 
 
@@ -56,7 +61,7 @@ for label, first, second in args.pair:
             if abs(difference) > abs(worst[0]):
                 worst = (difference, key)
             compared += 1
-            if abs(difference) <= args.tolerance:
+            if abs(round(other[key] * TENTHS) - round(reference[key] * TENTHS)) <= tolerance:
                 continue
             text = f"{reference[key]:.4f} against {other[key]:.4f}, {difference * 1000:+.1f} ps"
         failures += 1
@@ -72,5 +77,5 @@ for label, first, second in args.pair:
     print(f"{label}: {len(reference)} figures, largest difference {largest}" + (f", block {block} ns" if block else ""))
 
 if failures:
-    fail(f"{failures} figures differ by more than {args.tolerance * 1000:.1f} ps or are missing")
-print(f"{args.check} PASS: {compared} figures in {len(args.pair)} comparisons within {args.tolerance * 1000:.1f} ps")
+    fail(f"{failures} figures differ by more than {tolerance / 10:.1f} ps or are missing")
+print(f"{args.check} PASS: {compared} figures in {len(args.pair)} comparisons within {tolerance / 10:.1f} ps")

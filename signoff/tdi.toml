@@ -125,10 +125,11 @@ release = true
 
 [[fault]]
 name = "output_delay_in_plain_sdc"
-build = "python3 scripts/faults/plant.py sdc build/views/constraints/tdi_func.sdc rs_valid_o -1.0"
+build = "python3 scripts/faults/plant.py sdc build/views/constraints/tdi_func_slow.sdc rs_valid_o -1.0"
 command = "make sdc-equivalence"
 says = "sdc-equivalence FAIL"
-needs = ["build/flow/results/ihp-sg13g2/tdi/eco/6_final.odb", "build/views/tdi_slow.spef", "build/views/tdi_fast.spef"]
+needs = ["build/flow/results/ihp-sg13g2/tdi/eco/6_final.odb", "build/views/tdi_slow.spef", "build/views/tdi_typ.spef",
+         "build/views/tdi_fast.spef"]
 release = true
 
 [[fault]]

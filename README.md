@@ -214,7 +214,7 @@ database, and the floorplan check.
 | `make place` | synthesis, floorplan, scan, power grid and global placement into build/flow |
 | `make cts` | the clock tree and its repair, with the tree report `4_cts_tree.txt` |
 | `make eco` | the flow to GDS and the ECO stage on the final database (the `eco` variant) |
-| `make views` | the hand-off views in build/views: GDS, LEF, netlist, SPEF and Liberty at three corners, plain SDC for each mode |
+| `make views` | the hand-off views in build/views: GDS, LEF, netlist, SPEF and Liberty at three corners, plain SDC for each mode at each corner |
 | `make views-commit` | copies the LEF and Liberty views into views/, which a release run compares |
 | `make own-checks` | the project's own checks (scripts/checks.mk) |
 | `make signoff` | the whole flow, the sign-off command, the own checks and the field run on the RTL |
