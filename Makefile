@@ -70,7 +70,9 @@ sram-accesses:
 	set -o pipefail; scripts/sram_accesses.sh build/sram_accesses | tee build/sram_accesses.txt
 
 include flow/flow.mk
+include flow/mute.mk
 include scripts/checks.mk
+include eco/mute.mk
 
 ci: model-check vectors-check verify place early check-floorplan
 

@@ -6,11 +6,14 @@ The plan was reviewed before design work, with only the customer's
 requirements and the plan as input. Concrete cases were worked through it,
 and only faults that a case could show were kept. A second reading of the
 plan added three cases (rows 11 to 13), and a review of run 06, the first
-layout signed off as a whole, added six (rows 14 to 19). The table gives each failing case, its
-severity, the fix that the specification now carries, and the test or run
-that covers it. The runs are the testbench runs of the verification
-document, the model's self-checks (``model/test_model.py``) and the flow
-checks.
+layout signed off as a whole, added six (rows 14 to 19). Rows 20 to 26
+are the hazards of the MUTE field and apply to release 1.3.1 alone. The
+table gives each failing case, its severity, the fix that the
+specification now carries (the interface document for rows 20 to 26), and
+the test or run that covers it. The runs are the testbench runs of the
+verification document, the model's self-checks (``model/test_model.py``)
+and the flow checks. Release 1.3.1's runs are those of its own bench,
+built from ``eco/mute.patch`` by ``make mute-tree``.
 
 The review also replayed the phase and stream mapping over a whole field,
 the reorder window, the deinterleaver delay (10,608 bytes, RS block start
@@ -205,3 +208,68 @@ found them sound.
      - After the tree is built, such a register gets a leaf buffer of its
        own beside it, a copy of the net's leaf buffers.
      - run 14: the sign-off clocks check
+   * - 20
+     - Release 1.3.1. A MUTE write in mid-block that took effect at once
+       would hand the RS decoder the head or the tail of a block, which it
+       can neither correct nor frame.
+     - high
+     - MUTE is taken at block starts only. The deinterleaver's output stage
+       keeps the muted state and loads it from the register at each byte
+       that it delivers with a block mark.
+     - 1.3.1 bench runs ``noise`` (set and cleared in mid-block, two whole
+       blocks muted) and ``peak``
+   * - 21
+     - Release 1.3.1. MUTE set and cleared again within one block could
+       lose the rest of that block, or the next block start.
+     - medium
+     - Only the value at a block start counts, so a mute that ends before
+       the next block start changes no byte.
+     - 1.3.1 bench run ``drift`` (set and cleared within one block, every
+       byte delivered)
+   * - 22
+     - Release 1.3.1. A field sync while MUTE is set restarts or carries on
+       the decoder, and a muted state cleared or kept by mistake there
+       would deliver part of a block or mute the wrong epoch.
+     - medium
+     - A stop or start leaves MUTE and the muted state alone. The first
+       byte of every epoch is a block start, which takes the register
+       afresh.
+     - 1.3.1 bench run ``framing`` (set before the field sync that restarts
+       the decoder, cleared in the new epoch); the field run of the 1.3.1
+       tree (set and cleared across the second field's sync)
+   * - 23
+     - Release 1.3.1. A MUTE write while the decoder is disabled has no
+       block start to act on and could be lost before the next start.
+     - medium
+     - The register takes the write at once. The first block start after
+       the next start uses it.
+     - 1.3.1 bench run ``enable`` (set while disabled, kept by the write
+       that enables, cleared in the first block)
+   * - 24
+     - Release 1.3.1. A MUTE write during a BIST session meets a stopped
+       decoder and a held deinterleaver.
+     - medium
+     - The configuration port works on through BIST. The held output stage
+       takes no block start, so the new value first acts at the first block
+       start after BIST exit and the next start.
+     - 1.3.1 bench run ``bist`` (set in the second session, cleared in the
+       next epoch's first block)
+   * - 25
+     - Release 1.3.1. MUTE kept through a reset would leave a channel
+       silent after a chip reset with no write to explain it.
+     - medium
+     - Reset clears MUTE and the muted state.
+     - 1.3.1 bench run ``reset`` (set, then the reset in mid-traffic, then
+       every byte of the next epoch delivered)
+   * - 26
+     - Release 1.3.1. A write whose last word arrives next to a block start
+       has to fall on one side of it, or the RS decoder sees a partial
+       block.
+     - medium
+     - The register is loaded at ``E + 1`` and the output stage samples it
+       at the edge at which the block start leaves, so the block start at
+       ``D`` takes the new value when ``E + 2 <= D`` and the old one
+       otherwise (interface, section MUTE).
+     - 1.3.1 bench run ``peak``: four writes sampled one and two clocks
+       ahead of a block start, set and cleared, with the block start
+       asserted at its exact edge

@@ -150,7 +150,8 @@ Bytes
 =====
 
 ``rs_valid_o`` is high for one clock with each delivered byte, and bytes
-come in stream order. Their spacing is not fixed. ``rs_seg_start_o`` is
+come in stream order. Their spacing is not fixed. In release 1.3.1 the MUTE
+field can hold back whole RS blocks (section MUTE). ``rs_seg_start_o`` is
 high only together with ``rs_valid_o``. ``rs_byte_o`` holds the last byte
 delivered while ``rs_valid_o`` is low, and is 0 after reset and after every
 start or stop of the decoder. After a start no byte is valid until 10,608
@@ -225,7 +226,12 @@ Registers
      - 0
      - COMB: 0 follow ``eq_comb_i``, 1 comb off, 2 comb on, 3 as 0
    * - 0
-     - 14:3
+     - 3
+     - 0
+     - MUTE: 1 delivers no byte at the east edge, taken at each RS block
+       start (release 1.3.1 only)
+   * - 0
+     - 14:4
      - 0
      - not stored, ignored on write
 
@@ -234,6 +240,57 @@ in the register from edge ``E + 1``. A field boundary whose symbol is sampled
 at the west pins at edge ``F`` uses the register as it is after edge ``F``.
 So a write with ``E + 1 <= F`` takes effect at that boundary, and a later
 one at the next.
+
+Release 1.3 has no MUTE field. It stores bits 2:0 alone and ignores bit 3
+on write, so a packet with bit 3 set has the same effect there as one with
+bit 3 clear.
+
+MUTE
+----
+
+MUTE silences one channel's RS decoder while the channel's decoder keeps
+running. While MUTE is in effect, ``rs_valid_o`` and ``rs_seg_start_o``
+stay low and ``rs_byte_o`` holds the last byte delivered. The input stage,
+the decoder, the traceback and the deinterleaver run on as before, so the
+first byte after the mute is lifted is current and no pipeline has to
+refill.
+
+MUTE takes effect, when set and when cleared, only at an RS block start.
+The value in the register decides, at each byte that would leave with
+``rs_seg_start_o``, whether that byte and every byte up to the next block
+start are delivered. The RS decoder therefore sees whole blocks of 207
+bytes only. A write that sets MUTE and a second write that clears it again
+before the next block start leave the output unchanged.
+
+The edges are counted at the pins. The last word of the write is sampled
+on ``cfg_*_i`` at edge ``E``. A block start would leave the east pins at
+edge ``D``, that is, ``rs_seg_start_o`` would be high from ``D`` and be
+sampled by the RS decoder at ``D + 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edges
+     - Block start at ``D``
+   * - ``E + 2 <= D``
+     - governed by the new value, with every byte up to the next block start
+   * - ``D <= E + 1``
+     - governed by the old value. The new value governs the next block start,
+       207 bytes later
+
+So a write whose last word is sampled two clocks ahead of a block start
+governs that block, and one sampled a clock later does not.
+
+A stop of the decoder (loss of framing, ENABLE found clear at a field
+boundary, BIST entry) changes neither MUTE nor the muted state of the
+output, and ``rs_byte_o`` goes to 0 as in release 1.3. The first byte of
+every epoch is a block start (stream byte 10,608), so an epoch's output is
+decided by the register at that byte. A write while the decoder is stopped
+or disabled, or while a BIST session runs, is stored at once and governs
+from the first block start after the decoder starts again. Reset clears
+MUTE and the muted state, and a packet that overlaps the reset is dropped
+whole, as for the other fields.
 
 Reset, test and BIST
 ====================
@@ -354,6 +411,11 @@ fixed in each, and none changes a delivered byte.
      - a write whose last word is sampled at edge ``E`` is used at a field
        boundary sampled at edge ``F`` when ``E + 1 <= F``, otherwise at the
        next field boundary.
+   * - configuration register: a MUTE write and a block start (release
+       1.3.1)
+     - a write whose last word is sampled at edge ``E`` governs a block
+       start that leaves the east pins at edge ``D`` when ``E + 2 <= D``,
+       otherwise the next block start.
    * - a macro: the BIST port against the decoder
      - BIST entry stops the decoder first. No functional access reaches a
        macro from the entry edge ``B`` until the decoder starts again after

@@ -34,7 +34,12 @@ CTS_INPUTS = $(FLOW_WORK)/place.stamp flow/config.mk flow/cts_detach_sram.tcl fl
   constraints/tdi_flow.sdc constraints/tdi_interface.tcl flow/stage_report.tcl flow/cts_report.tcl
 ROUTE_INPUTS = $(FLOW_WORK)/cts.stamp flow/config.mk flow/grt_layers.tcl flow/antenna_repair.tcl flow/decap.tcl flow/antenna_route.tcl
 FINAL_INPUTS = $(FLOW_WORK)/route.stamp flow/config.mk flow/stage_report.tcl
-VIEWS_INPUTS = $(FLOW_WORK)/eco.stamp flow/views.tcl flow/pin_order.cfg constraints/tdi_func.sdc \
+# the variables let release 1.3.1 write its views from its own database (flow/mute.mk)
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_AFTER ?= $(FLOW_WORK)/eco.stamp
+VIEWS_STAMP ?= $(FLOW_WORK)/views.stamp
+VIEWS_INPUTS = $(VIEWS_AFTER) flow/views.tcl flow/pin_order.cfg constraints/tdi_func.sdc \
   constraints/tdi_shift.sdc constraints/tdi_interface.tcl scripts/hand_off_sdc.tcl scripts/gds_dates.py
 
 .PHONY: synth floorplan place cts route final views views-commit pictures check-floorplan early flow-force
@@ -45,7 +50,7 @@ place: $(FLOW_WORK)/place.stamp
 cts: $(FLOW_WORK)/cts.stamp
 route: $(FLOW_WORK)/route.stamp
 final: $(FLOW_WORK)/final.stamp
-views: $(FLOW_WORK)/views.stamp
+views: $(VIEWS_STAMP)
 
 $(FLOW_WORK)/synth.stamp: flow-force
 	$(call run_stage,$@,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,\
@@ -92,13 +97,12 @@ include flow/eco.mk
 # hand-off views: one openroad session for each corner, so that no view mixes corners, then
 # one for each mode's plain SDC at each corner, also with that corner alone. write_spef and the GDS writer stamp the date and time, which
 # are cleared so that a rebuilt view equals the last one byte for byte.
-VIEWS_DIR := $(CURDIR)/build/views
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
-VIEW_ENV = TDI_ROOT=$(CURDIR) TDI_RESULTS=$(ECO_RESULTS) TDI_VIEWS=$(VIEWS_DIR) SRAM_NAME=RM_IHPSG13_1P_512x32_c2_bm_bist
+VIEW_ENV = TDI_ROOT=$(CURDIR) TDI_RESULTS=$(VIEWS_RESULTS) TDI_VIEWS=$(VIEWS_DIR) SRAM_NAME=RM_IHPSG13_1P_512x32_c2_bm_bist
 VIEW_FILES = tdi.gds tdi.lef tdi.v tdi_slow.lib tdi_typ.lib tdi_fast.lib tdi_slow.spef tdi_typ.spef tdi_fast.spef \
   $(foreach mode,func shift,$(foreach corner,slow typ fast,constraints/tdi_$(mode)_$(corner).sdc)) pin_order.cfg
 
-$(FLOW_WORK)/views.stamp: $(FLOW_WORK)/eco.stamp flow-force
+$(VIEWS_STAMP): $(VIEWS_AFTER) flow-force
 	$(call run_stage,$@,$(VIEWS_INPUTS),$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)),\
 	  rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) && \
 	  for corner in slow typ fast; do \
@@ -114,8 +118,8 @@ $(FLOW_WORK)/views.stamp: $(FLOW_WORK)/eco.stamp flow-force
 	        >$(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
 	    done; \
 	  done && \
-	  python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/tdi.gds && \
-	  cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/tdi.v && \
+	  python3 scripts/gds_dates.py $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/tdi.gds && \
+	  cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/tdi.v && \
 	  cp flow/pin_order.cfg $(VIEWS_DIR)/)
 
 # the committed copies of the LEF and the Liberty views, for a release run to compare

@@ -218,6 +218,8 @@ database, and the floorplan check.
 | `make views-commit` | copies the LEF and Liberty views into views/, which a release run compares |
 | `make own-checks` | the project's own checks (scripts/checks.mk) |
 | `make signoff` | the whole flow, the sign-off command, the own checks and the field run on the RTL |
+| `make mute-tree` | release 1.3.1's design in build/mute: a copy with eco/mute.patch (the MUTE field) applied, its vectors and its design.json |
+| `make mute-bench` | lock, design and the ten bench runs of release 1.3.1 through sign-off (signoff/tdi_mute.toml) |
 
 ## Tools
 
