@@ -25,8 +25,9 @@ for inst in block.getInsts():
         continue
     cells.append(inst)
     for iterm in inst.getITerms():
-        if iterm.getMTerm().getName() not in shared and iterm.getNet() is not None and not tied(iterm.getNet()):
-            nets.add(iterm.getNet().getName())
+        net = iterm.getNet()
+        if iterm.getMTerm().getName() not in shared and net is not None and net.getSigType() == "SIGNAL" and not tied(net):
+            nets.add(net.getName())
 if not cells:
     raise SystemExit(f"no spare cell in use in {os.environ['TDI_ODB']}")
 
