@@ -229,3 +229,12 @@ method) at the end of detailed routing.
      - 0
      - 22,368
      - 399,620
+   * - 21
+     - release 1.3, ``make signoff`` with ``--release`` on 2b2bc0d (SIGNOFF PASS)
+     - +0.514
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 22,368
+     - 399,620

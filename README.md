@@ -11,29 +11,26 @@ configuration packet stream and eight scan chains pass from its north edge
 to its south edge at identical offsets, so copies abut and chain. Five
 512x32 SRAMs hold the survivors and the 52-branch byte deinterleaver.
 
-![routed layout of release 1.3 (run 20), spare clusters framed in magenta](runs/tdi_layout.png)
+![routed layout of release 1.3 (runs 20 and 21), spare clusters framed in magenta](runs/tdi_layout.png)
 
-## Release 1.3 (not signed off)
+## Release 1.3 (signed off)
 
-Release 1.3 is commit 7355687. Its release run (run 20, record in
-runs/20-release-1.3.rst) ended in **SIGNOFF FAIL**: 31 checks passed and
-one failed, so release 1.3 is **not signed off**. The failed check is
-`faults`, and only in its planted fault `output_delay_in_plain_sdc`: the
-own check `sdc-equivalence` must pass on the clean design before the fault
-can be shown to break it, and on this layout it fails (see below). Every
-other check of the sign-off command passed, DRC and LVS with the
-decoupling cells and spares in. A clean clone of 7355687 beside the locked
-limits, with an empty `build/`, ran one `make signoff SIGNOFF_ARGS=--release`:
-the layout rebuilt from the RTL, the views, the sign-off command, the
-project's own checks and the field run on the RTL (135 minutes, exit
-status 2). Every own check and the field run on the RTL passed except
-`sdc-equivalence`. The field run on the release netlist ran beside it,
-outside `make signoff`. Every figure in the table comes from run 20 unless it names
+Release 1.3 is commit 2b2bc0d, signed off in run 21 (record in
+runs/21-release-1.3.rst): **SIGNOFF PASS**, 32 checks passed, with
+`frozen` and `levels` not applicable. A clean clone of 2b2bc0d beside the
+locked limits, with an empty `build/`, ran one `make signoff
+SIGNOFF_ARGS=--release`: the layout rebuilt from the RTL, the views, the
+sign-off command, the project's own checks and the field run on the RTL
+(154 minutes, exit status 0). Every own check and the field run passed.
+The layout is file for file that of run 20, the first release run of
+release 1.3 (commit 7355687, runs/20-release-1.3.rst), which failed only
+because the plain SDC of the views did not match the mode files at fast.
+2b2bc0d writes one plain SDC for each mode at each corner, and changes
+nothing else. Every figure in the table comes from run 21 unless it names
 another run.
 
-Release 1.2 (commit cd11776, run 18) stays the signed-off release, and
-release 1.1 (commit 18a78e2, run 16) is signed off too. Both stay buildable
-from their commits.
+Release 1.2 (commit cd11776, run 18) and release 1.1 (commit 18a78e2,
+run 16) are signed off too. Both stay buildable from their commits.
 
 Release 1.3 adds what the block needs for its life after tape-out, with the
 RTL and the constraints of release 1.2:
@@ -57,32 +54,32 @@ RTL and the constraints of release 1.2:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV, at least 0.3 ns kept | +0.514 ns | sign-off, run 20 |
-| Hold, func, fast | 0.05 ns uncertainty | +0.037 ns | sign-off, run 20 |
-| Scan shift, slow and fast | 20.0 ns | setup +3.874 ns, hold +0.037 ns | sign-off, run 20 |
-| Clock insertion, slow | at most 2.7 ns | 1.323 to 1.860 ns at every register | own check, run 20 |
-| Register skew | at most 0.6 ns | 0.537 ns at slow, 0.213 ns at fast | own check, run 20 |
-| Clock slew at registers, typical | at most 150 ps | 85 ps | sign-off, run 20 |
-| Port budgets and port skew | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes, port skew 0.223 ns | sign-off, run 20 |
-| Slew, capacitance, fanout | Liberty and fanout 8 | every pin within; worst SRAM input 0.384 ns against 0.5952 ns | sign-off, run 20 |
-| Reset slew at the registers, slow | at most 0.3 ns | 0.206 ns; recovery +5.18 ns, removal +0.65 ns | own check and sign-off, run 20 |
-| Static IR drop | at most 3% per rail | 0.106% (1.27 mV on VDD) | sign-off, run 20 |
-| DRC, LVS, antennas | clean | clean, with the decoupling cells | sign-off, run 20 |
-| Outline | 971.04 x 1456.56 um, frozen | 971.04 x 1456.56 um, 58.6% routed | sign-off, run 20 |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, run 20 |
-| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, run 20 |
-| Liberty against layout | within 50 ps | 315 figures at each corner, worst 24 (bist_dout_o at slow, cfg_data_o at fast) ps | own check, run 20 |
-| Four copies in a column | every abutment path met | worst setup 1.98 ns (func, slow), hold 0.39 ns (fast) | own check, run 20 |
-| Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 20 |
-| Plain SDC against the mode files | within 2 ps (own tolerance) | fails: 777 port figures over 2.0 ps, largest 2.9 ps at fast | own check, run 20 |
-| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 20 |
-| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the release netlist (1,833,690 clocks, 65,376 of 65,376 bytes) | sign-off, field runs, run 20 |
-| Bench time | all runs under 40 s together | 37.4 s of simulation | sign-off, run 20 |
-| Cells | 36,000 planned | 17,557 synthesized, 22,368 placed, of which 627 are spare gates, diodes and ties | sign-off and own check, run 20 |
-| Spare cells | about 2% of the placed cells, each logic cell within about 100 um | 456 gates (2.1% of 21,741), worst 99.6 um | own check, run 20 |
-| Decoupling | total capacitance on each rail | 1.34 nF between VDD and VSS at typical (35,941 `sg13g2_decap_8`, 3,699 `sg13g2_decap_4`) | cells in run 20's layout, per-cell AC analysis |
-| Mutants, coverage | 85% and 70%, 90% | 93% and 90%, 99.6% lines and 98.8% branches | sign-off, run 20 |
-| Power on the workload | at most 11.4 mW | 11.23 mW at typical | sign-off, run 20 |
+| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV, at least 0.3 ns kept | +0.514 ns | sign-off, run 21 |
+| Hold, func, fast | 0.05 ns uncertainty | +0.037 ns | sign-off, run 21 |
+| Scan shift, slow and fast | 20.0 ns | setup +3.874 ns, hold +0.037 ns | sign-off, run 21 |
+| Clock insertion, slow | at most 2.7 ns | 1.323 to 1.860 ns at every register | own check, run 21 |
+| Register skew | at most 0.6 ns | 0.537 ns at slow, 0.213 ns at fast | own check, run 21 |
+| Clock slew at registers, typical | at most 150 ps | 85 ps | sign-off, run 21 |
+| Port budgets and port skew | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes, port skew 0.223 ns | sign-off, run 21 |
+| Slew, capacitance, fanout | Liberty and fanout 8 | every pin within; worst SRAM input 0.384 ns against 0.5952 ns | sign-off, run 21 |
+| Reset slew at the registers, slow | at most 0.3 ns | 0.206 ns; recovery +5.18 ns, removal +0.65 ns | own check and sign-off, run 21 |
+| Static IR drop | at most 3% per rail | 0.106% (1.27 mV on VDD) | sign-off, run 21 |
+| DRC, LVS, antennas | clean | clean, with the decoupling cells | sign-off, run 21 |
+| Outline | 971.04 x 1456.56 um, frozen | 971.04 x 1456.56 um, 58.6% routed | sign-off, run 21 |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, run 21 |
+| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, run 21 |
+| Liberty against layout | within 50 ps | 315 figures at each corner, worst 24 (bist_dout_o at slow, cfg_data_o at fast) ps | own check, run 21 |
+| Four copies in a column | every abutment path met | worst setup 1.98 ns (func, slow), hold 0.39 ns (fast) | own check, run 21 |
+| Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 21 |
+| Plain SDC against the mode files | within 0.1 ps at each corner (own tolerance) | 42,690 port figures equal | own check, run 21 |
+| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 21 |
+| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the release netlist (1,833,690 clocks, 65,376 of 65,376 bytes) | sign-off and the field run on the RTL, run 21; field run on the netlist, run 20 |
+| Bench time | all runs under 40 s together | 30.0 s of simulation (37.4 s in run 20, on a busier machine) | sign-off, run 21 |
+| Cells | 36,000 planned | 17,557 synthesized, 22,368 placed, of which 627 are spare gates, diodes and ties | sign-off and own check, run 21 |
+| Spare cells | about 2% of the placed cells, each logic cell within about 100 um | 456 gates (2.1% of 21,741), worst 99.6 um | own check, run 21 |
+| Decoupling | total capacitance on each rail | 1.34 nF between VDD and VSS at typical (35,941 `sg13g2_decap_8`, 3,699 `sg13g2_decap_4`) | cells in the layout of runs 20 and 21, per-cell AC analysis |
+| Mutants, coverage | 85% and 70%, 90% | 93% and 90%, 99.6% lines and 98.8% branches | sign-off, run 21 |
+| Power on the workload | at most 11.4 mW | 11.23 mW at typical | sign-off, run 21 |
 
 Spare counts by cell: 57 each of `sg13g2_inv_1`, `sg13g2_nand2_1`,
 `sg13g2_nor2_1`, `sg13g2_xor2_1`, `sg13g2_mux2_1`, `sg13g2_buf_2` and
@@ -117,39 +114,21 @@ sram-accesses`), so the RTL is unchanged.
 
 ## What is closed and what is open
 
-Closed in run 20: setup, hold, scan, clocks, port budgets, slew,
-capacitance and fanout at every corner, DRC, LVS, antennas, IR drop,
-equivalence, crossings, the bench and its gate-level runs, coverage and
-mutants, the committed views against the rebuilt ones, the record, eleven
-of the twelve planted faults, the reset slew, the spare count and reach,
-and the workload power of 11.23 mW against the aim of at most 11.4 mW,
-which the sign-off command does not judge.
-Every own check passed but `sdc-equivalence`: scan shift, X after reset,
-clock tree, reset tree, spare cells, abutment, LEF offsets, TopMetal2,
-Liberty match at three corners, port parasitics, and four copies in a
-column. `.ci/run` passed on commit 7355687 in a fresh clone with an empty
-HOME (11 minutes).
-
-Open: release 1.3 is not signed off, because own check `sdc-equivalence`
-fails on its layout and the planted fault that breaks the plain SDC
-therefore cannot be shown. The plain SDC needs a form that matches the
-mode files at every corner (one plain SDC for each corner would do), or a
-tolerance derived from the reference register's spread rather than the
-2 ps taken from run 06. Then a new release run is needed.
-`signoff/pending` holds the two rows of this miss.
+Closed in run 21 (release 1.3): every check of the sign-off command with
+the release bars, all twelve planted faults included, and the workload
+power of 11.23 mW against the aim of at most 11.4 mW, which the sign-off
+command does not judge. Every own check passed: scan shift, X after
+reset, clock tree, reset tree, spare cells, abutment, LEF offsets,
+TopMetal2, Liberty match at three corners, port parasitics, plain SDC
+against the mode files, and four copies in a column. `.ci/run` passed on
+commit 7355687 in a fresh clone with an empty HOME (11 minutes); it was
+not run again on 2b2bc0d, whose change lies outside `make ci`.
 
 Not done, not applicable, or noticed:
 
-- Own check `sdc-equivalence` fails. The plain SDC of the views names one
-  reference register for all three corners, where each mode file takes
-  the register nearest the mean clock arrival at the corner it is timed
-  at. On this tree the two differ by up to 2.9 ps at fast, so 748 port
-  figures at fast differ from the mode files' by 2.5 to 2.9 ps, against
-  the check's 2.0 ps. At fast the plain SDC reads the worst hold slack
-  (`bist_en_i`) 2.6 ps higher than the mode files. At slow 29 figures
-  fail at exactly 2.0 ps, because the check compares four-decimal figures
-  in floating point. The tolerance and the comparison were left as they
-  are.
+- The plain SDC is now one file for each mode and corner, six in all. A
+  file read at another corner than its own moves every port figure by the
+  spread of the two reference registers, up to 2.9 ps on this layout.
 - The spare flops cost about 0.44 mW of clock tree power. Parking them
   behind a clock gate whose enable is tied off would save most of it, at
   the price of one more metal change when one is taken into use. The
@@ -182,12 +161,10 @@ Not done, not applicable, or noticed:
   doc/verification.rst (section Mutants and coverage) lists each with the
   runs tried and what the mutants check records for it. The catch of the
   engine 1 mutant depends on where a stop falls in the bist run.
-- The record that the release run compared against (`runs/signoff.csv`)
-  came from a `--record` run on the candidate build before its ECO fix
-  (run 19), because the sign-off command refuses `--record` beside
-  `--release`; every figure lay within 2% of it. A `--record` run of the
-  recorded groups on run 20's build then wrote the `runs/signoff.csv`
-  that is committed now.
+- The record (`runs/signoff.csv`) comes from a `--record` run of the
+  recorded groups on run 20's build, because the sign-off command refuses
+  `--record` beside `--release`. Run 21 lay within 2% of it in every
+  figure, and its layout equals run 20's, so the record was not renewed.
 - The sign-off command's copy of the project for a planted fault keeps
   only `report.json` of a folder that holds one, even for files that a
   fault lists under `needs`. The port-parasitics check therefore reads its
