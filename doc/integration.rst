@@ -446,11 +446,131 @@ at that corner, up to 2.9 ps on this layout. Each file is written in an
 OpenROAD session with its corner alone. The own check ``sdc-equivalence``
 times every port path and clock pin with each plain SDC and with the mode
 file, at every corner and in both modes, on the views' SPEF. It allows
-0.1 ps, the last digit of its tables. On the candidate build of this
-layout (the build that run 20 rebuilt), all 42,690 figures were equal.
-An earlier form, one plain SDC for every corner with a register chosen
-nearest the mean at all three, failed this check in run 20 by up to
-2.9 ps at fast.
-The views' SPEF gives every port path and clock pin
-within 0.1 ps of the sign-off command's extraction at all three corners
-(own check ``port-parasitics`` on run 20's layout).
+0.1 ps, the last digit of its tables. In run 21 all 42,690 figures were
+equal. An earlier form, one plain SDC for every corner with a register
+chosen nearest the mean at all three, failed this check in run 20 by up to
+2.9 ps at fast. The views' SPEF gives every port path and clock pin within
+0.1 ps of the sign-off command's extraction at all three corners (own
+check ``port-parasitics``, runs 20 and 21).
+
+ECOs
+====
+
+A change to the logic after tape-out is made in metal on the spare
+clusters (specification, section Spare cells), so that the four copies
+keep their base layers. Release 1.3.1 is the first such change. It adds
+the MUTE field of the configuration register (interface, section MUTE) to
+release 1.3's final database, and this section gives the procedure from
+that change.
+
+Patch
+-----
+
+The RTL, model and testbench changes are one patch, ``eco/mute.patch``.
+``make mute-tree`` copies the design into ``build/mute``, applies the
+patch without fuzz, generates the vectors with the patched model and
+writes the copy's ``design.json``. Release 1.3's own files stay as they
+are, so ``make signoff`` still builds release 1.3. ``make mute-synth``
+synthesises the copy's RTL on its own. Its netlist is what sign-off proves
+the ECO against, and the ECO does not take its gates.
+
+Mapping onto the spares
+-----------------------
+
+No tool computes the patch. The changed next-state functions are few:
+three new registers (the held MUTE value, the MUTE field and the muted
+state of the output stage) and new functions for ``rs_valid_o``,
+``rs_seg_start_o`` and ``rs_byte_o``. The synthesised cones of the byte
+register reach back to the SRAM read data, so copying them would take far
+more gates than the spares hold. The patch is therefore drawn as gates on
+the existing nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Spare
+     - Cluster
+     - Function
+   * - ``sdfrbpq_1``, ``mux2_1``
+     - 46, beside the configuration handler
+     - held MUTE value, loaded from ``cfg_data_o[3]`` while ``data_to_zero``
+   * - ``sdfrbpq_1``, ``mux2_1``
+     - 39
+     - MUTE field, loaded with the write value at ``commit``
+   * - 3 ``buf_2``
+     - 32, 29, 21
+     - the field on its way to the output stage, 1,537 um in all
+   * - ``nand2_1``, ``mux2_1``
+     - 12, beside the output stage
+     - the mute state's next value, which takes the field at a block start
+   * - ``sdfrbpq_1``
+     - 56
+     - muted state
+   * - ``inv_1``, ``nor2_1``
+     - 12
+     - shown valid: the delivered byte's valid and not muted
+   * - ``a21oi_1`` with both inputs tied together
+     - 12
+     - the inverse of the shown valid, for the byte register's hold terms
+   * - ``antennanp``
+     - 12
+     - the antenna diode of the last buffered segment
+
+The shown valid replaces the delivered valid on the ``rs_valid_o`` flop,
+on the block-start gate and on the buffer that gates the new byte into
+``rs_byte_o``. Its inverse replaces the idle term on the two gates that
+hold ``rs_byte_o``. These five pins are the only pins of release 1.3's
+cells that move to another net. The spare flops stay on their scan
+chains, clocked by the free tree and reset by the reset tree, so the MUTE
+flops are scanned with the rest (own check ``scan-shift`` on the ECO's
+netlist).
+
+The script
+----------
+
+``flow/mute_eco.tcl`` runs as a flow variant of its own (``make mute``)
+from release 1.3's ``6_final.odb``:
+
+#. It finds the existing nets by structure, from the D pins of the output
+   flags and the gates that drive them, and stops if the structure is not
+   the one described above.
+#. It takes the unused spare of each type nearest its anchor, moves the
+   spare's inputs from their tie cells to the patch's nets, and rewires the
+   five pins. No cell is added, removed or moved, and no fill or
+   decoupling cell is touched.
+#. It takes the wires off every net whose pins changed, routes them with
+   incremental global routing, and runs the detailed router on the whole
+   block.
+#. A net over the antenna rule takes the nearest spare diode, and is
+   routed again. A diode is a base-layer cell, so none is inserted.
+#. The variant then gets its own final report and GDS, and ``make
+   mute-views`` writes its views as release 1.3's are written.
+
+Sign-off
+--------
+
+``signoff/tdi_mute.toml`` includes the locked limits and points at the
+copy's design and bench. Its ``[frozen]`` table starts from release 1.3's
+final database and keeps ``base_layers``, ``pins``, ``pin_order`` and
+``outline``. Equivalence compares the ECO's netlist with the synthesised
+patched RTL. Its goals keep setup slack at slow at 0.3 ns or more and the
+workload power at 11.4 mW or less. The committed LEF of release 1.3 must
+equal the ECO's, and the ECO's Liberty views are committed in
+``views/mute``. ``make mute-signoff`` builds everything from an empty
+``build/`` and runs the sign-off command and the own checks on the result.
+
+Cost
+----
+
+On the candidate build of commit adf1842 the ECO took 13 spare gates and
+one spare diode of 627, and the stage took 35 minutes at 8 threads. Most of
+that time went to two detailed routes of the whole block, the second for
+the antenna diode. The sign-off command counted 0 cells added, removed,
+resized or moved, and 413 nets rerouted. The router moved neighbouring
+wires as well as the patch's, so every metal and via layer from Metal1 to
+TopMetal1 differs (``scripts/layer_diff.py``, largest on Metal2 with
+966 um2 and Metal3 with 868 um2), while every base layer, Contact
+included, is equal. Holding the upper masks as they were would need the
+held nets to be made special before the route (``signoff help closing``,
+section ECOs), which was not done.

@@ -95,3 +95,17 @@ Compared file by file with run 20's build: the final database and netlist
 of the ECO stage, the global-route database, the GDS with its dates
 cleared, the LEF, and the Liberty and SPEF views are equal. The worst
 paths are therefore those of ``runs/20-worst-paths.txt``.
+
+Field run on the release netlist
+================================
+
+``make bench-field-netlist`` (2 threads), outside ``make signoff`` and
+started once the ECO stage had written the final netlist:
+
+.. code-block:: text
+
+   epoch 0: 65376 of 65376 bytes, complete
+   FIGURE cycles 1833690
+   BENCH PASS
+
+It took 83 minutes, exit 0.

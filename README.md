@@ -73,7 +73,7 @@ RTL and the constraints of release 1.2:
 | Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 21 |
 | Plain SDC against the mode files | within 0.1 ps at each corner (own tolerance) | 42,690 port figures equal | own check, run 21 |
 | Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 21 |
-| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the release netlist (1,833,690 clocks, 65,376 of 65,376 bytes) | sign-off and the field run on the RTL, run 21; field run on the netlist, run 20 |
+| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the release netlist (1,833,690 clocks, 65,376 of 65,376 bytes) | sign-off and field runs, run 21 |
 | Bench time | all runs under 40 s together | 30.0 s of simulation (37.4 s in run 20, on a busier machine) | sign-off, run 21 |
 | Cells | 36,000 planned | 17,557 synthesized, 22,368 placed, of which 627 are spare gates, diodes and ties | sign-off and own check, run 21 |
 | Spare cells | about 2% of the placed cells, each logic cell within about 100 um | 456 gates (2.1% of 21,741), worst 99.6 um | own check, run 21 |
