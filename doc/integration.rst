@@ -563,11 +563,15 @@ equal the ECO's, and the ECO's Liberty views are committed in
 Cost
 ----
 
-On the candidate build of commit adf1842 the ECO took 13 spare gates and
-one spare diode of 627, and the stage took 35 minutes at 8 threads. Most of
-that time went to two detailed routes of the whole block, the second for
-the antenna diode. The sign-off command counted 0 cells added, removed,
-resized or moved, and 413 nets rerouted. The router moved neighbouring
+The ECO took 13 spare gates and one spare diode of the 627 spare cells.
+On the candidate build the stage took 35 minutes at 8 threads, most of it
+in two detailed routes of the whole block, the second for the antenna
+diode. Run 22, the release run of release 1.3.1, rebuilt the same
+database byte for byte, and its sign-off counted 0 cells added, removed,
+resized or moved, and 413 nets rerouted. Setup slack at slow fell from
+0.514 to 0.475 ns, because the worst path now passes the patch's four
+gates beside the output stage, and the workload power stayed at
+11.23 mW. The router moved neighbouring
 wires as well as the patch's, so every metal and via layer from Metal1 to
 TopMetal1 differs (``scripts/layer_diff.py``, largest on Metal2 with
 966 um2 and Metal3 with 868 um2), while every base layer, Contact

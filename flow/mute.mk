@@ -10,7 +10,7 @@ MUTE_INPUTS = $(FLOW_WORK)/eco.stamp flow/config.mk flow/mute_eco.tcl flow/fastr
   flow/grt_layers.tcl flow/stage_report.tcl
 ORFS_MUTE = $(ORFS) FLOW_VARIANT=mute
 
-.PHONY: mute-synth mute mute-views mute-pictures mute-checks mute-views-commit mute-signoff
+.PHONY: mute-synth mute mute-views mute-pictures mute-checks mute-views-commit mute-signoff mute-layers
 
 mute-synth: mute-tree
 	@$(MAKE) --no-print-directory $(FLOW_WORK)/mute_synth.stamp
@@ -65,3 +65,8 @@ mute-signoff: mute-views mute-synth
 	signoff run signoff/tdi_mute.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tdi_mute; status=$$?; \
 	$(MAKE) --no-print-directory -k mute-checks || status=1; \
 	exit $$status
+
+# the area that differs on each layer between release 1.3 and release 1.3.1
+mute-layers: mute
+	klayout -zz -r scripts/layer_diff.py -rd before=$(ECO_RESULTS)/6_final.gds -rd after=$(MUTE_RESULTS)/6_final.gds \
+	  | tee build/mute_layers.txt

@@ -238,3 +238,12 @@ method) at the end of detailed routing.
      - 0
      - 22,368
      - 399,620
+   * - 22
+     - release 1.3.1 (MUTE as a metal-only ECO), ``make mute-signoff`` with ``--release`` on b5e03da (SIGNOFF PASS)
+     - +0.475
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 22,368
+     - 399,620

@@ -13,6 +13,82 @@ to its south edge at identical offsets, so copies abut and chain. Five
 
 ![routed layout of release 1.3 (runs 20 and 21), spare clusters framed in magenta](runs/tdi_layout.png)
 
+## Release 1.3.1 (MUTE, a metal-only ECO on release 1.3)
+
+Release 1.3.1 is commit b5e03da, signed off in run 22 (record in
+runs/22-release-1.3.1.rst): **SIGNOFF PASS** with the release bars on
+`signoff/tdi_mute.toml`, 32 checks passed, `frozen` among them, with
+`levels` and `faults` not applicable. A clean clone of b5e03da beside the
+locked limits, with an empty `build/`, ran one `make mute-signoff
+SIGNOFF_ARGS=--release`: release 1.3's database rebuilt from the RTL, the
+ECO on it, its views, the synthesis of the patched RTL, the sign-off
+command and the own checks (173 minutes, exit status 0).
+
+It adds one field to the configuration register: MUTE, bit 3 of
+register 0, which holds back whole RS blocks at the east edge while the
+decoder runs on (doc/interface.rst, section MUTE). Release 1.3 ignores
+the bit. The change is made in metal on release 1.3's spares:
+
+- The RTL, model and testbench changes are one patch, `eco/mute.patch`,
+  applied to a copy in `build/mute`. Release 1.3's own files are
+  unchanged, and `make signoff` still builds release 1.3.
+- `flow/mute_eco.tcl` connects 13 spare gates and one spare diode of
+  release 1.3's 627 spare cells and moves five pins of existing cells,
+  then routes the changed nets: 3 `sg13g2_sdfrbpq_1` (held value, MUTE
+  field, muted state), 3 `sg13g2_mux2_1`, 3 `sg13g2_buf_2`, one each of
+  `sg13g2_nand2_1`, `sg13g2_inv_1`, `sg13g2_nor2_1` and `sg13g2_a21oi_1`,
+  and one `sg13g2_antennanp` for the antenna rule.
+- The sign-off command's `frozen` check counted 0 cells added, removed,
+  resized or moved and 413 nets rerouted, with the base layers, pins, pin
+  order and outline unchanged. Every metal and via layer from Metal1 to
+  TopMetal1 differs from release 1.3, because the router moved
+  neighbouring wires too, and every base layer is equal
+  (`make mute-layers`).
+- The LEF equals release 1.3's. The Liberty views are new (views/mute).
+- The MUTE flops are spare flops, so they sit on the scan chains.
+
+![release 1.3.1: the spare cells in use and the patch's wires marked in magenta (make mute-pictures on the candidate build, whose database run 22 rebuilt byte for byte)](runs/tdi_mute_layout.png)
+
+| Target | Specification | Release 1.3.1 (run 22) | Release 1.3 (run 21) |
+|---|---|---|---|
+| Setup, func, slow | at least 0.3 ns kept | +0.475 ns | +0.514 ns |
+| Hold, func, fast | 0.05 ns uncertainty | +0.036 ns | +0.037 ns |
+| Scan shift, setup at slow and hold at fast | 20.0 ns | +3.874 ns, +0.036 ns | +3.874 ns, +0.037 ns |
+| Power on the workload, typical | at most 11.4 mW | 11.23 mW | 11.23 mW |
+| Static IR drop | at most 3% | 0.106% | 0.106% |
+| Clock slew, port skew | 150 ps; met | 85 ps, 0.224 ns | 85 ps, 0.223 ns |
+| Liberty against layout | within 50 ps | worst 24 ps at slow and fast | worst 24 ps |
+| Four copies in a column | every abutment path met | worst setup 1.98 ns, hold 0.39 ns | the same |
+| Cells | no cell added or moved | 22,368 placed, 0 added, removed, resized or moved | 22,368 placed |
+| Function | bit-exact to the model | 10 bench runs with MUTE cases, and their gate-level runs on the ECO's netlist, pass | 10 bench runs |
+| Bench time | under 40 s | 35.9 s | 30.0 s |
+| Mutants, coverage | 85% and 70%, 90% | 93% and 90%, 99.6% and 98.8% | 93% and 90%, 99.6% and 98.8% |
+
+The worst setup path at slow now runs through the patch. It starts at the
+BIST sequencer, passes the deinterleaver's stop term (a `sg13g2_nor2_1`
+with 1.5 ns of slew, as in release 1.3) and the four gates of the patch in
+cluster 12, and ends on the hold term of `rs_byte_o[6]`. Worst-path
+excerpts are in runs/22-worst-paths.txt.
+
+Open in release 1.3.1:
+
+- The bench cannot show two parts of the MUTE logic at the pins: the
+  muted state's reset and the `~clear` term of the block start. An RTL
+  copy without either passed every run, because the first byte of every
+  epoch is a block start (doc/verification.rst, section Release 1.3.1).
+- The bench's exact-edge check assumes the 46-clock latency from a
+  block's last symbol to its start at the pins, a constant in the bench.
+- Muted blocks leave 1,656 bytes out of the byte-for-byte comparison.
+- The field run was made on the patched RTL by hand (1,834,090 clocks,
+  64,755 of 64,755 bytes, 621 muted), with no make target, and not on the
+  ECO's netlist.
+- `make ci` runs none of the 1.3.1 targets.
+- A mutant draw with `--seed 1` fails the mutants bar (23 of 30 against
+  26) on release 1.3 and 1.3.1 alike, with nine survivors outside the
+  MUTE logic. The default draw passes.
+- Every metal mask changes. Holding the upper masks would need the held
+  nets made special before the route, which was not done.
+
 ## Release 1.3 (signed off)
 
 Release 1.3 is commit 2b2bc0d, signed off in run 21 (record in
@@ -124,6 +200,19 @@ against the mode files, and four copies in a column. `.ci/run` passed on
 commit 7355687 in a fresh clone with an empty HOME (11 minutes); it was
 not run again on 2b2bc0d, whose change lies outside `make ci`.
 
+Closed in run 22 (release 1.3.1): every check of the sign-off command
+with the release bars on `signoff/tdi_mute.toml`, `frozen` with the base
+layers, pins, pin order and outline unchanged, and its two goals (setup
+at slow at least 0.3 ns, workload power at most 11.4 mW). Own checks on
+the ECO's layout and views: scan shift, clock tree, reset tree,
+abutment, LEF offsets, TopMetal2, Liberty match at three corners, plain
+SDC against the mode files, and four copies in a column all passed. The own checks `x-check`,
+`spare-cells` and `port-parasitics` were not run on release 1.3.1:
+`x-check` simulates the unpatched RTL, the spare check counts the spares
+as release 1.3 placed them, and the parasitics check needs a separate run
+of the sign-off command's extraction. Release 1.3.1 has no planted
+faults of its own.
+
 Not done, not applicable, or noticed:
 
 - The plain SDC is now one file for each mode and corner, six in all. A
@@ -197,6 +286,11 @@ database, and the floorplan check.
 | `make signoff` | the whole flow, the sign-off command, the own checks and the field run on the RTL |
 | `make mute-tree` | release 1.3.1's design in build/mute: a copy with eco/mute.patch (the MUTE field) applied, its vectors and its design.json |
 | `make mute-bench` | lock, design and the ten bench runs of release 1.3.1 through sign-off (signoff/tdi_mute.toml) |
+| `make mute-synth` | synthesis of the copy's RTL, which sign-off proves the ECO against |
+| `make mute` | release 1.3's database, then the metal-only ECO on it (flow/mute_eco.tcl) |
+| `make mute-views`, `make mute-views-commit` | release 1.3.1's views in build/mute_views, and its Liberty views into views/mute |
+| `make mute-signoff` | release 1.3.1 from an empty build/: the ECO, its views, `signoff run signoff/tdi_mute.toml` and the own checks on it |
+| `make mute-checks`, `make mute-pictures`, `make mute-layers` | the own checks on release 1.3.1, its layout picture, and the area that differs on each layer from release 1.3 |
 
 ## Tools
 
