@@ -197,8 +197,8 @@ command does not judge. Every own check passed: scan shift, X after
 reset, clock tree, reset tree, spare cells, abutment, LEF offsets,
 TopMetal2, Liberty match at three corners, port parasitics, plain SDC
 against the mode files, and four copies in a column. `.ci/run` passed on
-commit 7355687 in a fresh clone with an empty HOME (11 minutes); it was
-not run again on 2b2bc0d, whose change lies outside `make ci`.
+commit c263366 in a fresh clone with an empty HOME (9 minutes). It runs
+no release 1.3.1 target.
 
 Closed in run 22 (release 1.3.1): every check of the sign-off command
 with the release bars on `signoff/tdi_mute.toml`, `frozen` with the base
