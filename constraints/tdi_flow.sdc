@@ -3,6 +3,11 @@ create_clock -name clk -period 8.510 [get_ports clk]
 # the implementation flow reads this file in place of the mode files. scan_en_i and
 # test_mode_i stay free, so shift paths get hold repair along with the functional ones.
 
+# rst_ni keeps the function mode's bound on both of its paths here: into the synchroniser and,
+# while test_mode_i is free, through its bypass. The flow makes no repair on either; shift mode's
+# recovery and removal checks at every register are judged at sign-off in shift mode.
+set ::tdi_reset_bypassed 0
+
 source constraints/tdi_interface.tcl
 
 # test_mode_i is static while the block runs and every sign-off mode holds it by case

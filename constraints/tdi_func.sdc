@@ -4,6 +4,9 @@ create_clock -name clk -period 8.510 [get_ports clk]
 set_case_analysis 0 [get_ports scan_en_i]
 set_case_analysis 0 [get_ports test_mode_i]
 
+# the synchroniser takes the release of rst_ni (tdi_interface.tcl)
+set ::tdi_reset_bypassed 0
+
 source constraints/tdi_interface.tcl
 
 # scan_out_o carries the chains only while shifting. in functional mode the next copy

@@ -46,8 +46,21 @@ set_input_delay {*}$outside -min 0.0 $north_inputs
 set_output_delay {*}$outside -max 5.26 $south_outputs
 set_output_delay {*}$outside -min 0.0 $south_outputs
 
-# rst_ni is asynchronous and its release is synchronised inside (tdi_reset_sync), so it gets
-# a bound of one functional period instead of a clocked budget
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_ni]
-# no hold check on rst_ni: the synchroniser takes the release, and assertion is asynchronous
-set_false_path -hold -from [get_ports rst_ni]
+# rst_ni. The file that sources this one sets tdi_reset_bypassed: 1 where test_mode_i is held at 1,
+# so that tdi_reset_sync passes rst_ni straight to the reset tree, and 0 elsewhere.
+if {![info exists ::tdi_reset_bypassed]} {
+  error "tdi_interface.tcl: the mode file sets tdi_reset_bypassed before it sources this file"
+}
+if {$::tdi_reset_bypassed} {
+  # rst_ni is the asynchronous reset of every register, so its release is timed against clk at
+  # each of them by recovery and removal. The tester changes it in the window of the west
+  # inputs beside it.
+  set_input_delay {*}$outside -max 3.8 [get_ports rst_ni]
+  set_input_delay {*}$outside -min 0.0 [get_ports rst_ni]
+} else {
+  # rst_ni is asynchronous and its release is synchronised inside (tdi_reset_sync), so it gets
+  # a bound of one functional period instead of a clocked budget
+  set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_ni]
+  # no hold check on rst_ni: the synchroniser takes the release, and assertion is asynchronous
+  set_false_path -hold -from [get_ports rst_ni]
+}

@@ -39,7 +39,7 @@ reason = "asynchronous reset from the chip, released through tdi_reset_sync"
 scheme = "other"
 from = ["rst_ni"]
 modes = ["shift"]
-reason = "test mode bypasses the synchroniser, so the tester drives the reset of every flop directly"
+reason = "test mode bypasses the synchroniser, so the tester drives the reset of every flop directly; shift mode times its release against clk at every register by recovery and removal, from the input delay that constraints/tdi_interface.tcl gives it there"
 
 [[allow]]
 what = "latch"
