@@ -293,6 +293,13 @@ through four copies and are held static within each mode:
      - 0
      - operated through the BIST port
 
+``test_mode_i`` may change only while ``rst_ni`` is low. ``tdi_sram``
+forces ``A_BIST_EN``, ``A_MEN`` and ``A_BIST_MEN`` low with
+``test_mode_i``, so a change while a BIST session or a scan capture holds a
+memory enable high moves ``A_BIST_EN`` beside that enable, against the
+macro's rule. With ``rst_ni`` low every register that drives a macro
+enable is clear, and the inner reset is low in both modes.
+
 Test mode bypasses the reset synchronizer, so the tester drives every
 flop's reset directly. The eight scan chains enter at copy 0 and leave at
 copy 3. Each copy's 57 spare flops are stitched into its chains, so in

@@ -150,11 +150,17 @@ Bytes
 =====
 
 ``rs_valid_o`` is high for one clock with each delivered byte, and bytes
-come in stream order. Their spacing is not fixed. In release 1.3.1 the MUTE
+come in stream order. Their spacing is not fixed, but within the rate
+limit, with MUTE clear and while the decoder runs, output byte ``n`` leaves
+at most 298 clocks after the edge that samples the last of the symbols
+whose survivor writes request the tracebacks of stream bytes up to ``n``:
+the one that requests ``n``, or a later symbol of the same 12 (the
+specification's Survivor control section derives the bound). In release 1.3.1 the MUTE
 field can hold back whole RS blocks (section MUTE). ``rs_seg_start_o`` is
 high only together with ``rs_valid_o``. ``rs_byte_o`` holds the last byte
 delivered while ``rs_valid_o`` is low, and is 0 after reset and after every
-start or stop of the decoder. After a start no byte is valid until 10,608
+start or stop of the decoder, from the edge that the specification gives
+(section Starts and framing). After a start no byte is valid until 10,608
 stream bytes have entered the deinterleaver.
 
 Configuration
@@ -193,7 +199,8 @@ with bit 15 set is a header, and a word with bit 15 clear is data:
      - value for the next register address
 
 A packet is a header followed by its data words, the ``i``-th data word
-going to address ``A + i``. ``cfg_last_i`` marks the final word of the
+going to address ``A + i``. ``A + i`` is not taken modulo 256, so data
+words past address 255 are ignored. ``cfg_last_i`` marks the final word of the
 packet, which can be the header. A copy takes a packet whose header
 carries its ``chan_id_i`` and writes all its data words when the last word
 arrives. Data words with no header since the copy's reset, after a header
@@ -301,7 +308,8 @@ Reset
 ``rst_ni`` is active low. It clears every flop of the block at once
 (asynchronously), except the configuration pass-through flops, and its
 release is synchronized by two flops (``tdi_reset_sync``). In test mode
-(``test_mode_i`` high) the synchronizer is bypassed.
+(``test_mode_i`` high) the synchronizer is bypassed. ``test_mode_i`` may
+change only while ``rst_ni`` is low.
 
 The minimum reset pulse is two clock periods. The first rising edge at
 which ``rst_ni`` is sampled high is ``E1``. The block's inner reset is
@@ -336,12 +344,14 @@ A request is ``bist_men_i`` high with ``bist_sel_i`` (0 ``surv0``, 1
 ``bist_addr_i``, ``bist_wen_i``, ``bist_ren_i``, ``bist_din_i`` and
 ``bist_bm_i``, with the meaning of the macro's own ports. The read data of
 a request sampled at edge ``R`` appears on ``bist_dout_o`` after edge
-``R + 3``, and stays until the next read of a macro. While BIST is off,
-``bist_dout_o`` is 0.
+``R + 3``, and stays until the next read of a macro or the end of the
+session, whichever comes first.
 
 When ``bist_en_i`` is sampled low at edge ``X``, no request sampled from
-``X`` on is forwarded, ``A_BIST_EN`` falls at ``X + 2``, and the decoder is
-cleared as after reset and waits for a field sync. So both memory enables
+``X`` on is forwarded, ``A_BIST_EN`` falls at ``X + 2``, ``bist_dout_o`` is
+0 from edge ``X + 3``, and the decoder is cleared as at a start and waits
+for a field sync. A field sync sampled from ``X + 3`` on starts the
+decoder, and one sampled earlier may be ignored. So both memory enables
 of every macro are low at the edges before and after each change of
 ``A_BIST_EN``, as the macro's datasheet requires. ``tdi_sram`` checks this
 rule with an assertion in every simulation.

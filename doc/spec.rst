@@ -122,7 +122,8 @@ enable (register ENABLE) is set is taken as ``s = 0``, ``k = 0``, and is
 the first field boundary of the start. A start clears every part of the decoder
 (metrics, comb delay line, phase, step and byte counts, Z2 registers,
 traceback queues, reorder buffer, deinterleaver counts and the priming
-count), which is the same as the state after reset. Configuration
+count), which is the state after reset except for the deinterleaver's word
+pointers (section Deinterleaver). Configuration
 registers are not touched. Memory contents are not cleared, and are never
 read before they are written again after a start.
 
@@ -152,17 +153,21 @@ symbol. The sync inputs only confirm the count. The rules are:
 A segment of 829 or 827 symbols therefore shows up as a segment sync at
 ``k = 1`` or ``k = 827`` of the next segment. A symbol with
 ``eq_field_sync_i`` high counts as a segment sync too, whether or not
-``eq_seg_sync_i`` is high. The sync inputs are read only with
+``eq_seg_sync_i`` is high. A field sync at any count but ``k = 0, s = 0``
+takes the last row. The sync inputs are read only with
 ``eq_valid_i``.
 
 When the decoder stops or starts again, output ends at once:
-``rs_valid_o`` is low from the third clock edge after the one that samples
-the symbol that caused it, until the new start has primed the
-deinterleaver. Bytes already
-delivered before that are correct. The symbol that causes a stop is not
-decoded, and at one symbol per clock the two symbols before it can be lost
-in flight, which only shortens the epoch that ends. A stopped decoder takes
-no symbols until a field sync.
+``rs_valid_o`` and ``rs_seg_start_o`` are low and ``rs_byte_o`` is 0 from
+the second clock edge after the one that samples the symbol that caused
+it, and from ``B + 1`` at a BIST entry sampled at ``B`` (interface
+description, section BIST), until the new start has primed the
+deinterleaver. A byte can still leave at the first clock edge after that
+symbol. Bytes already delivered before that are correct. The symbol that
+causes a stop is not decoded. The symbols sampled at the two clock edges
+before it are lost in flight, and every earlier one completes its ACS step
+and survivor write. This only shortens the epoch that ends. A stopped
+decoder takes no symbols until a field sync.
 
 The step counts, byte counts and stream positions that follow run on from
 the start across field boundaries. Values relative to the field are taken
@@ -468,6 +473,42 @@ macro is registered next to the macro before any logic.
 
 Engines deliver bytes in order per phase, so the Z2 registers of
 ``tdi_bytes`` see every phase's bytes in step order.
+
+Byte latency. The 12 bytes of a round, stream bytes ``12j`` to
+``12j + 11``, are requested by the 12 symbols of one group, ``k = 12m`` to
+``12m + 11`` of one segment, at step ``c = 4j + 67`` of every phase. Their
+order in the group is the order of ``(p - 4 s_c) mod 12`` for the segment
+``s_c`` of step ``c``, and their stream order is that of
+``(p - 4 s_j) mod 12``. Where ``s_c = s_j + 1``, a stream byte can
+therefore be requested after a later one. Bytes leave in stream order, so
+output byte ``n`` waits for the symbols that request stream bytes up to
+``n``. Let ``Q`` be the edge that samples the last of them: ``n``'s own
+symbol or a later one of its group. Counted from ``Q``, within the rate
+limit, with MUTE clear and with no stop in between:
+
+* each of those requests is pushed into its engine's queue at ``Q + 5`` at
+  the latest (the write follows the ACS update at the fourth edge);
+* a request waits behind at most five others in the queue of six. A
+  traceback takes 36 clocks, 34 reads and two to drain the capture
+  register, plus one clock for each write to its macro that meets a read.
+  At most 6 writes reach one macro in any 72 clocks, so six tracebacks
+  take at most 216 + 24 = 240 clocks, and every byte up to ``n`` has left
+  its engine by ``Q + 245``;
+* a byte enters the reorder buffer one clock after its engine delivers it,
+  or two when both engines deliver together, so by ``Q + 247``;
+* at most 24 stream positions are in flight (interface description,
+  section Shared resources), so at most 23 bytes are ahead of ``n``. The
+  deinterleaver takes a byte every two clocks, and takes ``n`` by
+  ``Q + 247 + 2 + 2 x 23 = Q + 295``;
+* the byte leaves the east pins three edges after the deinterleaver takes
+  it.
+
+Output byte ``n`` therefore leaves, with ``rs_valid_o`` high, at most 298
+clocks after ``Q``. The bound is derived from the RTL and is not tight. A
+byte whose engine is idle at its push, whose traceback meets no write and
+whose earlier bytes have all left leaves 46 clocks after its symbol: push
+at 5, 36 clocks of traceback, and 5 more through the reorder buffer and
+the deinterleaver.
 
 Clock gates
 -----------
