@@ -14,6 +14,14 @@ sdc = ["constraints/tdi_func.sdc"]
 name = "shift"
 sdc = ["constraints/tdi_shift.sdc"]
 
+# the specification's test-mode window for rst_ni (section Reset tree): test mode bypasses the
+# reset synchroniser, so shift mode times rst_ni against clk, in the window of the west inputs
+# beside it. Function mode leaves it asynchronous, with no input delay.
+[[timing.port]]
+name = ["rst_ni"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
