@@ -209,7 +209,8 @@ time after it. The chip's side of each path must meet:
      - ``sg13g2_buf_2`` or stronger
      - 10 fF at most
    * - ``rst_ni``
-     - asynchronous
+     - asynchronous in function mode; 3.8 ns in test mode (section Reset
+       and test mode)
      - ``sg13g2_buf_2`` or stronger
      - 
    * - ``clk``
@@ -301,8 +302,19 @@ macro's rule. With ``rst_ni`` low every register that drives a macro
 enable is clear, and the inner reset is low in both modes.
 
 Test mode bypasses the reset synchronizer, so the tester drives every
-flop's reset directly. The eight scan chains enter at copy 0 and leave at
-copy 3. Each copy's 57 spare flops are stitched into its chains, so in
+flop's reset directly. In test mode ``rst_ni`` is therefore a clocked
+input with the window of the west inputs: its release (the rise of
+``rst_ni``) may come only from 0.0 to 3.8 ns after the mean clock arrival
+at the block's registers that follows a rising ``clk`` edge. Its
+assertion clears the registers asynchronously at any time. Sign-off's
+shift mode checks recovery and removal from ``rst_ni`` at every register
+against this window, and the plain SDC of shift mode carries it as an
+input delay. In run 23 the worst slacks are 12.59 ns of recovery at slow
+and 0.195 ns of removal at fast. Scan capture is not a sign-off mode. Its
+reset reaches the registers through the same cells, and no check times it
+there.
+
+The eight scan chains enter at copy 0 and leave at copy 3. Each copy's 57 spare flops are stitched into its chains, so in
 run 20's layout a copy's chain holds 415 to 425 flops and a column chain
 1,660 to 1,700, with one lockup latch per copy (own check ``scan-shift``):
 
@@ -431,6 +443,11 @@ sign-off command checks that the committed copies equal the ones just
 built, so they must be renewed and committed with each new layout. The
 copies now in ``views/`` were committed from the candidate build of commit
 936eab4 (run 19) after its ECO stage, which run 20 rebuilt.
+
+The Liberty models are written in function mode, so ``rst_ni`` appears
+with its recovery arc to the reset synchronizer. In test mode its timing
+is the window of section Reset and test mode, which the plain SDC of
+shift mode carries and the models do not.
 
 In the Liberty models an output pin's capacitance is its net inside the
 block, and the output arcs are indexed by the whole net capacitance, so a

@@ -922,9 +922,24 @@ Reset tree
 
 The reset synchroniser (``tdi_reset_sync``) drives the asynchronous reset
 pin of every register with a reset, 3,280 of them, and the 57 spare flops.
-The release is synchronous to ``clk``, so the tree is timed by recovery
-and removal checks at every corner in both modes, and its slew at each
-register pin must stay at or below 0.3 ns at slow.
+The tree's slew at each register pin must stay at or below 0.3 ns at slow.
+What the timing checks depends on the mode:
+
+* Function mode. The synchroniser takes the release of ``rst_ni``, so the
+  tree is timed from its second stage by recovery and removal checks
+  against ``clk`` at every corner. ``rst_ni`` itself reaches only the two
+  stages, whose release it need not meet: it is bounded by one function
+  period (``set_max_delay 8.51`` with the clock latency ignored) and has
+  no hold check.
+* Test mode. The synchroniser passes ``rst_ni`` straight to the tree, so
+  ``rst_ni`` is the reset of every register. Shift mode times it against
+  ``clk``: the tester changes it from 0.0 to 3.8 ns after the mean clock
+  arrival at the registers, the window of the west inputs beside it
+  (integration notes, section Reset and test mode), and recovery and
+  removal are checked from ``rst_ni`` at every register at every corner,
+  the synchroniser's two stages included. Scan capture is not a sign-off
+  mode. Its reset reaches the registers through the same cells, and no
+  check times it there.
 
 The tree is built after global placement (``flow/reset_tree.tcl``). The
 buffers that timing-driven placement had put on the net are taken out
@@ -967,7 +982,7 @@ in release 1.2.
      - 0.206 ns
    * - recovery slack, slow, func
      - 2.65 ns
-     - 5.18 ns
+     - 5.17 ns
    * - removal slack, fast, func
      - 0.43 ns
      - 0.65 ns
@@ -975,8 +990,22 @@ in release 1.2.
      -
      - 0.09 uW
 
-Recovery is met in both modes at every corner (worst 5.18 ns in func and
-5.44 ns in shift, at slow), and removal in func at every corner (worst
-0.65 ns at fast). The sign-off timing of shift mode reports no removal
-check. The tree draws 0.13 uW on the workload at typical, most
-of it leakage.
+Recovery and removal are met in both modes at every corner (sign-off,
+run 23, on release 1.3's layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Mode
+     - Worst recovery slack, slow
+     - Worst removal slack, fast
+   * - func
+     - 5.17 ns, from the synchroniser to ``u_survivor/u_engine0``
+     - 0.65 ns, from the synchroniser to ``u_bytes``
+   * - shift
+     - 12.59 ns, from ``rst_ni`` to ``u_survivor/u_engine0``
+     - 0.195 ns, from ``rst_ni`` to the synchroniser's first stage,
+       which ``rst_ni`` reaches through its input buffer alone
+
+The tree draws 0.13 uW on the workload at typical, most of it leakage.

@@ -247,3 +247,12 @@ method) at the end of detailed routing.
      - 0
      - 22,368
      - 399,620
+   * - 23
+     - release 1.3 candidate on febf918 and d180cf1, ``make views`` and sign-off groups with ``--record`` (shift mode times ``rst_ni``; sdc failed on febf918, passed on d180cf1)
+     - +0.514
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 22,368
+     - 399,620
