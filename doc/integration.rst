@@ -470,12 +470,12 @@ at that corner, up to 2.9 ps on this layout. Each file is written in an
 OpenROAD session with its corner alone. The own check ``sdc-equivalence``
 times every port path and clock pin with each plain SDC and with the mode
 file, at every corner and in both modes, on the views' SPEF. It allows
-0.1 ps, the last digit of its tables. In run 21 all 42,690 figures were
-equal. An earlier form, one plain SDC for every corner with a register
+0.1 ps, the last digit of its tables. In run 24 all 42,693 figures were
+equal, three of them ``rst_ni``'s in shift mode. An earlier form, one plain SDC for every corner with a register
 chosen nearest the mean at all three, failed this check in run 20 by up to
 2.9 ps at fast. The views' SPEF gives every port path and clock pin within
 0.1 ps of the sign-off command's extraction at all three corners (own
-check ``port-parasitics``, runs 20 and 21).
+check ``port-parasitics``, runs 20, 21 and 24).
 
 ECOs
 ====

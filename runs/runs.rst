@@ -256,3 +256,21 @@ method) at the end of detailed routing.
      - 0
      - 22,368
      - 399,620
+   * - 24
+     - release 1.3, ``make signoff`` with ``--release`` on d180cf1 (SIGNOFF PASS)
+     - +0.514
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 22,368
+     - 399,620
+   * - 25
+     - release 1.3.1 (MUTE as a metal-only ECO), ``make mute-signoff`` with ``--release`` on d180cf1 (SIGNOFF PASS)
+     - +0.475
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 22,368
+     - 399,620

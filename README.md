@@ -11,18 +11,20 @@ configuration packet stream and eight scan chains pass from its north edge
 to its south edge at identical offsets, so copies abut and chain. Five
 512x32 SRAMs hold the survivors and the 52-branch byte deinterleaver.
 
-![routed layout of release 1.3 (runs 20 and 21), spare clusters framed in magenta](runs/tdi_layout.png)
+![routed layout of release 1.3 (runs 20, 21 and 24), spare clusters framed in magenta](runs/tdi_layout.png)
 
 ## Release 1.3.1 (MUTE, a metal-only ECO on release 1.3)
 
-Release 1.3.1 is commit b5e03da, signed off in run 22 (record in
-runs/22-release-1.3.1.rst): **SIGNOFF PASS** with the release bars on
+Release 1.3.1 is commit d180cf1, signed off in run 25 (record in
+runs/25-release-1.3.1.rst): **SIGNOFF PASS** with the release bars on
 `signoff/tdi_mute.toml`, 32 checks passed, `frozen` among them, with
-`levels` and `faults` not applicable. A clean clone of b5e03da beside the
+`levels` and `faults` not applicable. A clean clone of d180cf1 beside the
 locked limits, with an empty `build/`, ran one `make mute-signoff
 SIGNOFF_ARGS=--release`: release 1.3's database rebuilt from the RTL, the
 ECO on it, its views, the synthesis of the patched RTL, the sign-off
-command and the own checks (173 minutes, exit status 0).
+command and the own checks (103 minutes, exit status 0). The ECO, its
+spares and its layers are those of run 22, and shift mode times `rst_ni`
+as in release 1.3 (below).
 
 It adds one field to the configuration register: MUTE, bit 3 of
 register 0, which holds back whole RS blocks at the east edge while the
@@ -47,28 +49,30 @@ the bit. The change is made in metal on release 1.3's spares:
 - The LEF equals release 1.3's. The Liberty views are new (views/mute).
 - The MUTE flops are spare flops, so they sit on the scan chains.
 
-![release 1.3.1: the spare cells in use and the patch's wires marked in magenta (make mute-pictures on the candidate build, whose database run 22 rebuilt byte for byte)](runs/tdi_mute_layout.png)
+![release 1.3.1: the spare cells in use and the patch's wires marked in magenta (make mute-pictures on the candidate build of b5e03da; runs 22 and 25 made the ECO with the same spares, Liberty views and layer figures)](runs/tdi_mute_layout.png)
 
-| Target | Specification | Release 1.3.1 (run 22) | Release 1.3 (run 21) |
+| Target | Specification | Release 1.3.1 (run 25) | Release 1.3 (run 24) |
 |---|---|---|---|
 | Setup, func, slow | at least 0.3 ns kept | +0.475 ns | +0.514 ns |
 | Hold, func, fast | 0.05 ns uncertainty | +0.036 ns | +0.037 ns |
 | Scan shift, setup at slow and hold at fast | 20.0 ns | +3.874 ns, +0.036 ns | +3.874 ns, +0.037 ns |
+| `rst_ni` in shift mode, recovery at slow and removal at fast | met against `clk` | +12.588 ns, +0.195 ns | +12.585 ns, +0.195 ns |
 | Power on the workload, typical | at most 11.4 mW | 11.23 mW | 11.23 mW |
 | Static IR drop | at most 3% | 0.106% | 0.106% |
-| Clock slew, port skew | 150 ps; met | 85 ps, 0.224 ns | 85 ps, 0.223 ns |
+| Clock slew, port skew | 150 ps; met | 85 ps, 0.311 ns | 85 ps, 0.311 ns |
 | Liberty against layout | within 50 ps | worst 24 ps at slow and fast | worst 24 ps |
 | Four copies in a column | every abutment path met | worst setup 1.98 ns, hold 0.39 ns | the same |
 | Cells | no cell added or moved | 22,368 placed, 0 added, removed, resized or moved | 22,368 placed |
 | Function | bit-exact to the model | 10 bench runs with MUTE cases, and their gate-level runs on the ECO's netlist, pass | 10 bench runs |
-| Bench time | under 40 s | 35.9 s | 30.0 s |
+| Bench time | under 40 s | 25.9 s | 23.0 s |
 | Mutants, coverage | 85% and 70%, 90% | 93% and 90%, 99.6% and 98.8% | 93% and 90%, 99.6% and 98.8% |
 
 The worst setup path at slow now runs through the patch. It starts at the
 BIST sequencer, passes the deinterleaver's stop term (a `sg13g2_nor2_1`
 with 1.5 ns of slew, as in release 1.3) and the four gates of the patch in
 cluster 12, and ends on the hold term of `rs_byte_o[6]`. Worst-path
-excerpts are in runs/22-worst-paths.txt.
+excerpts are in runs/22-worst-paths.txt (run 22; run 25's ECO took the
+same spares and gives the same setup slack).
 
 Open in release 1.3.1:
 
@@ -91,19 +95,25 @@ Open in release 1.3.1:
 
 ## Release 1.3 (signed off)
 
-Release 1.3 is commit 2b2bc0d, signed off in run 21 (record in
-runs/21-release-1.3.rst): **SIGNOFF PASS**, 32 checks passed, with
-`frozen` and `levels` not applicable. A clean clone of 2b2bc0d beside the
+Release 1.3 is commit d180cf1, signed off in run 24 (record in
+runs/24-release-1.3.rst): **SIGNOFF PASS**, 32 checks passed, with
+`frozen` and `levels` not applicable. A clean clone of d180cf1 beside the
 locked limits, with an empty `build/`, ran one `make signoff
 SIGNOFF_ARGS=--release`: the layout rebuilt from the RTL, the views, the
 sign-off command, the project's own checks and the field run on the RTL
-(154 minutes, exit status 0). Every own check and the field run passed.
-The layout is file for file that of run 20, the first release run of
-release 1.3 (commit 7355687, runs/20-release-1.3.rst), which failed only
-because the plain SDC of the views did not match the mode files at fast.
-2b2bc0d writes one plain SDC for each mode at each corner, and changes
-nothing else. Every figure in the table comes from run 21 unless it names
-another run.
+(100 minutes, exit status 0). Every own check and the field run passed.
+The layout is that of runs 20 and 21: the rebuilt LEF and Liberty views
+equal the committed ones, and every database and view equals run 23's
+candidate build file for file. Every figure in the table comes from
+run 24 unless it names another run.
+
+Test mode bypasses the reset synchroniser, so `rst_ni` is then the reset
+of every register. Shift mode times it against `clk`, in the window of
+the west inputs (0.0 to 3.8 ns after the mean clock arrival), and checks
+recovery and removal from it at every register; function mode bounds it
+by one period, since the synchroniser takes its release (specification,
+section Reset tree; integration notes, section Reset and test mode;
+runs/23-shift-reset-timing.rst).
 
 Release 1.2 (commit cd11776, run 18) and release 1.1 (commit 18a78e2,
 run 16) are signed off too. Both stay buildable from their commits.
@@ -130,32 +140,33 @@ RTL and the constraints of release 1.2:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV, at least 0.3 ns kept | +0.514 ns | sign-off, run 21 |
-| Hold, func, fast | 0.05 ns uncertainty | +0.037 ns | sign-off, run 21 |
-| Scan shift, slow and fast | 20.0 ns | setup +3.874 ns, hold +0.037 ns | sign-off, run 21 |
-| Clock insertion, slow | at most 2.7 ns | 1.323 to 1.860 ns at every register | own check, run 21 |
-| Register skew | at most 0.6 ns | 0.537 ns at slow, 0.213 ns at fast | own check, run 21 |
-| Clock slew at registers, typical | at most 150 ps | 85 ps | sign-off, run 21 |
-| Port budgets and port skew | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns | met in both modes, port skew 0.223 ns | sign-off, run 21 |
-| Slew, capacitance, fanout | Liberty and fanout 8 | every pin within; worst SRAM input 0.384 ns against 0.5952 ns | sign-off, run 21 |
-| Reset slew at the registers, slow | at most 0.3 ns | 0.206 ns; recovery +5.18 ns, removal +0.65 ns | own check and sign-off, run 21 |
-| Static IR drop | at most 3% per rail | 0.106% (1.27 mV on VDD) | sign-off, run 21 |
-| DRC, LVS, antennas | clean | clean, with the decoupling cells | sign-off, run 21 |
-| Outline | 971.04 x 1456.56 um, frozen | 971.04 x 1456.56 um, 58.6% routed | sign-off, run 21 |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, run 21 |
-| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, run 21 |
-| Liberty against layout | within 50 ps | 315 figures at each corner, worst 24 (bist_dout_o at slow, cfg_data_o at fast) ps | own check, run 21 |
-| Four copies in a column | every abutment path met | worst setup 1.98 ns (func, slow), hold 0.39 ns (fast) | own check, run 21 |
-| Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 21 |
-| Plain SDC against the mode files | within 0.1 ps at each corner (own tolerance) | 42,690 port figures equal | own check, run 21 |
-| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 21 |
-| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the release netlist (1,833,690 clocks, 65,376 of 65,376 bytes) | sign-off and field runs, run 21 |
-| Bench time | all runs under 40 s together | 30.0 s of simulation (37.4 s in run 20, on a busier machine) | sign-off, run 21 |
-| Cells | 36,000 planned | 17,557 synthesized, 22,368 placed, of which 627 are spare gates, diodes and ties | sign-off and own check, run 21 |
-| Spare cells | about 2% of the placed cells, each logic cell within about 100 um | 456 gates (2.1% of 21,741), worst 99.6 um | own check, run 21 |
-| Decoupling | total capacitance on each rail | 1.34 nF between VDD and VSS at typical (35,941 `sg13g2_decap_8`, 3,699 `sg13g2_decap_4`) | cells in the layout of runs 20 and 21, per-cell AC analysis |
-| Mutants, coverage | 85% and 70%, 90% | 93% and 90%, 99.6% lines and 98.8% branches | sign-off, run 21 |
-| Power on the workload | at most 11.4 mW | 11.23 mW at typical | sign-off, run 21 |
+| Setup, func, slow 1.08 V 125 C | 8.510 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV, at least 0.3 ns kept | +0.514 ns | sign-off, run 24 |
+| Hold, func, fast | 0.05 ns uncertainty | +0.037 ns | sign-off, run 24 |
+| Scan shift, slow and fast | 20.0 ns | setup +3.874 ns, hold +0.037 ns | sign-off, run 24 |
+| Clock insertion, slow | at most 2.7 ns | 1.323 to 1.860 ns at every register | own check, run 24 |
+| Register skew | at most 0.6 ns | 0.537 ns at slow, 0.213 ns at fast | own check, run 24 |
+| Clock slew at registers, typical | at most 150 ps | 85 ps | sign-off, run 24 |
+| Port budgets and port skew | west 3.8, east 3.4, BIST 4.3, north and south 3.0 ns; `rst_ni` 3.8 ns in shift mode | met in both modes; port skew 0.223 ns in func, 0.311 ns in shift, where `rst_ni` puts all 3,365 registers on a port path | sign-off, run 24 |
+| Slew, capacitance, fanout | Liberty and fanout 8 | every pin within; worst SRAM input 0.384 ns against 0.5952 ns | sign-off, run 24 |
+| Reset slew at the registers, slow | at most 0.3 ns | 0.206 ns | own check, run 24 |
+| Reset recovery at slow and removal at fast | met in both modes | func, from the synchroniser: +5.17 ns, +0.65 ns; shift, from `rst_ni` against `clk`: +12.59 ns, +0.195 ns | sign-off, run 24 |
+| Static IR drop | at most 3% per rail | 0.106% (1.27 mV on VDD) | sign-off, run 24 |
+| DRC, LVS, antennas | clean | clean, with the decoupling cells | sign-off, run 24 |
+| Outline | 971.04 x 1456.56 um, frozen | 971.04 x 1456.56 um, 58.6% routed | sign-off, run 24 |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | own check, run 24 |
+| N/S pin offsets | identical | 28 pairs identical in the LEF | own check, run 24 |
+| Liberty against layout | within 50 ps | 315 figures at each corner, worst 24 (bist_dout_o at slow, cfg_data_o at fast) ps | own check, run 24 |
+| Four copies in a column | every abutment path met | worst setup 1.98 ns (func, slow), hold 0.39 ns (fast) | own check, run 24 |
+| Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 24 |
+| Plain SDC against the mode files | within 0.1 ps at each corner (own tolerance) | 42,693 port figures equal | own check, run 24 |
+| Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 24 |
+| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the release netlist (1,833,690 clocks, 65,376 of 65,376 bytes) | sign-off and field run on the RTL, run 24; field run on the netlist, run 21, not yet repeated on run 24's netlist |
+| Bench time | all runs under 40 s together | 23.0 s of simulation (30.0 s in run 21, 37.4 s in run 20, on busier machines) | sign-off, run 24 |
+| Cells | 36,000 planned | 17,557 synthesized, 22,368 placed, of which 627 are spare gates, diodes and ties | sign-off and own check, run 24 |
+| Spare cells | about 2% of the placed cells, each logic cell within about 100 um | 456 gates (2.1% of 21,741), worst 99.6 um | own check, run 24 |
+| Decoupling | total capacitance on each rail | 1.34 nF between VDD and VSS at typical (35,941 `sg13g2_decap_8`, 3,699 `sg13g2_decap_4`) | cells in the layout of runs 20, 21 and 24, per-cell AC analysis |
+| Mutants, coverage | 85% and 70%, 90% | 93% and 90%, 99.6% lines and 98.8% branches | sign-off, run 24 |
+| Power on the workload | at most 11.4 mW | 11.23 mW at typical | sign-off, run 24 |
 
 Spare counts by cell: 57 each of `sg13g2_inv_1`, `sg13g2_nand2_1`,
 `sg13g2_nor2_1`, `sg13g2_xor2_1`, `sg13g2_mux2_1`, `sg13g2_buf_2` and
@@ -190,17 +201,21 @@ sram-accesses`), so the RTL is unchanged.
 
 ## What is closed and what is open
 
-Closed in run 21 (release 1.3): every check of the sign-off command with
-the release bars, all twelve planted faults included, and the workload
-power of 11.23 mW against the aim of at most 11.4 mW, which the sign-off
-command does not judge. Every own check passed: scan shift, X after
-reset, clock tree, reset tree, spare cells, abutment, LEF offsets,
-TopMetal2, Liberty match at three corners, port parasitics, plain SDC
-against the mode files, and four copies in a column. `.ci/run` passed on
-commit c263366 in a fresh clone with an empty HOME (9 minutes). It runs
-no release 1.3.1 target.
+The figures here come from commit d180cf1 (runs 23 to 25); later
+commits change documents and run records only.
 
-Closed in run 22 (release 1.3.1): every check of the sign-off command
+Closed in run 24 (release 1.3): every check of the sign-off command with
+the release bars, all twelve planted faults included, recovery and
+removal from `rst_ni` in shift mode among them, and the workload power of
+11.23 mW against the aim of at most 11.4 mW, which the sign-off command
+does not judge. Every own check passed: scan shift, X after reset, clock
+tree, reset tree, spare cells, abutment, LEF offsets, TopMetal2, Liberty
+match at three corners, port parasitics, plain SDC against the mode
+files, and four copies in a column. `.ci/run` passed on commit c263366 in a
+fresh clone with an empty HOME (9 minutes) and has not yet run on
+d180cf1 or later. It runs no release 1.3.1 target.
+
+Closed in run 25 (release 1.3.1): every check of the sign-off command
 with the release bars on `signoff/tdi_mute.toml`, `frozen` with the base
 layers, pins, pin order and outline unchanged, and its two goals (setup
 at slow at least 0.3 ns, workload power at most 11.4 mW). Own checks on
@@ -251,9 +266,23 @@ Not done, not applicable, or noticed:
   runs tried and what the mutants check records for it. The catch of the
   engine 1 mutant depends on where a stop falls in the bist run.
 - The record (`runs/signoff.csv`) comes from a `--record` run of the
-  recorded groups on run 20's build, because the sign-off command refuses
-  `--record` beside `--release`. Run 21 lay within 2% of it in every
-  figure, and its layout equals run 20's, so the record was not renewed.
+  recorded groups on run 23's candidate build, because the sign-off
+  command refuses `--record` beside `--release`. Runs 24 and 25 lay
+  within 2% of it in every figure.
+- `rst_ni` has no budget in the specification's limits. Its shift-mode
+  window, 0.0 to 3.8 ns as for the west inputs, is the project's choice,
+  given to the sign-off command by a `[[timing.port]]` entry in
+  `signoff/tdi.toml` and `signoff/tdi_mute.toml`. Recovery leaves
+  12.59 ns, so the window could be wider; removal leaves 0.195 ns at
+  fast, at the synchroniser's first stage.
+- Scan capture is not a sign-off mode. Its reset reaches the registers
+  through the cells that shift mode times, but no check times it there.
+- The flow's constraints keep the function mode's bound on `rst_ni` for
+  both of its paths, since `test_mode_i` is free there, so the flow makes
+  no repair for shift mode's removal. Sign-off's shift mode judges it.
+- The bound of 298 clocks on byte latency (doc/interface.rst, section
+  Bytes) is derived from the RTL in the specification and not tight. No
+  bench run measures the latency or checks the bound.
 - The sign-off command's copy of the project for a planted fault keeps
   only `report.json` of a folder that holds one, even for files that a
   fault lists under `needs`. The port-parasitics check therefore reads its
