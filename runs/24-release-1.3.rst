@@ -104,3 +104,19 @@ netlist, and every view (GDS, LEF, Liberty, SPEF, the six plain SDC
 files) are equal. The committed LEF and Liberty views equal the rebuilt
 ones (``rebuilt``), as they did in run 21, so the layout is release 1.3's
 of runs 20 and 21, and its worst paths are ``runs/20-worst-paths.txt``.
+
+Field run on the release netlist
+================================
+
+``make bench-field-netlist`` (the kit's cell models with 100 ps on each
+flop output), outside ``make signoff``, on run 23's build, whose ECO
+netlist equals run 24's byte for byte:
+
+.. code-block:: text
+
+   run field: 304950 stimulus lines, 65376 expected bytes in 1 epochs, channel 0, period 8.510 ns
+   epoch 0: 65376 of 65376 bytes, complete
+   FIGURE cycles 1833690
+   BENCH PASS
+
+The simulation took 52 minutes, exit 0.

@@ -160,7 +160,7 @@ RTL and the constraints of release 1.2:
 | Views against sign-off's parasitics | | port paths within 0.1 ps | own check, run 24 |
 | Plain SDC against the mode files | within 0.1 ps at each corner (own tolerance) | 42,693 port figures equal | own check, run 24 |
 | Throughput | at most 10.9 clocks a symbol | 10.0 (workload run) | sign-off, run 24 |
-| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the release netlist (1,833,690 clocks, 65,376 of 65,376 bytes) | sign-off and field run on the RTL, run 24; field run on the netlist, run 21, not yet repeated on run 24's netlist |
+| Function | bit-exact to the model | 10 bench runs and their gate-level runs pass; the field run passes on the RTL and on the release netlist (1,833,690 clocks, 65,376 of 65,376 bytes) | sign-off and field runs, run 24 (the netlist run on run 23's build, whose netlist equals run 24's) |
 | Bench time | all runs under 40 s together | 23.0 s of simulation (30.0 s in run 21, 37.4 s in run 20, on busier machines) | sign-off, run 24 |
 | Cells | 36,000 planned | 17,557 synthesized, 22,368 placed, of which 627 are spare gates, diodes and ties | sign-off and own check, run 24 |
 | Spare cells | about 2% of the placed cells, each logic cell within about 100 um | 456 gates (2.1% of 21,741), worst 99.6 um | own check, run 24 |
@@ -211,9 +211,9 @@ removal from `rst_ni` in shift mode among them, and the workload power of
 does not judge. Every own check passed: scan shift, X after reset, clock
 tree, reset tree, spare cells, abutment, LEF offsets, TopMetal2, Liberty
 match at three corners, port parasitics, plain SDC against the mode
-files, and four copies in a column. `.ci/run` passed on commit c263366 in a
-fresh clone with an empty HOME (9 minutes) and has not yet run on
-d180cf1 or later. It runs no release 1.3.1 target.
+files, and four copies in a column. `.ci/run` passed on commit d4d92c8 in a
+fresh clone with an empty HOME (8 minutes). It runs no release 1.3.1
+target.
 
 Closed in run 25 (release 1.3.1): every check of the sign-off command
 with the release bars on `signoff/tdi_mute.toml`, `frozen` with the base
