@@ -365,8 +365,10 @@ address 0 of ``deint0``). Every other word keeps what BIST last wrote.
 
 A reset ends a BIST session at once. The macros' enable rule cannot be
 kept across an asynchronous reset, so the word under access in that cycle
-is undefined afterwards. If ``bist_en_i`` is high at ``E3``, a new session
-starts with ``B = E3``.
+is undefined afterwards. Every other word keeps its contents through the
+reset, and the decoder writes no word from the reset until its next
+start. If ``bist_en_i`` is high at ``E3``, a new session starts with
+``B = E3``.
 
 While ``test_mode_i`` is high, ``tdi_sram`` holds ``A_BIST_EN``, ``A_MEN``
 and ``A_BIST_MEN`` low, so scan shift and capture never operate a macro.

@@ -16,6 +16,7 @@ METRIC_MASK = 0xFFF
 METRIC_HALF = 0x800
 SRAM_WORDS = 512
 BM_OFFSET = 1024
+DRAIN_CLOCKS = 4000
 
 
 def to_signed(value, bits=10):
@@ -162,13 +163,15 @@ class Deinterleaver:
         self.macros = [[[None] * 4 for _ in range(SRAM_WORDS)]
                        for _ in range((words + SRAM_WORDS - 1) // SRAM_WORDS)]
         self.generation = 0
+        self.oldest = 0
         self.count = 0
         self.reset()
 
-    def reset(self):
+    def reset(self, keep=False):
         # word pointers restart at reset only, never at a start
         self.pointers = [0] * BRANCHES
         self.unsure = set()
+        self.keep = keep
 
     def cut(self):
         # A stop can lose the bytes still in flight, and a lost byte on lane 3
@@ -181,16 +184,21 @@ class Deinterleaver:
         # memory keeps its contents, only the counts restart
         self.generation += 1
         self.count = 0
+        if not self.keep:
+            self.oldest = self.generation
+        self.keep = False
 
     def image(self):
-        # lanes written since the last start, by word across the three macros
+        # Lanes written since the last start, by word across the three macros.
+        # A reset at a drained point finds no access under way and writes no
+        # word, so the lanes of the epoch before it stay known.
         words = {}
         for index in range(DEINT_BASE[BRANCHES - 1]):
             if WORD_BRANCH[index] in self.unsure:
                 continue
             lanes = self.macros[index // SRAM_WORDS][index % SRAM_WORDS]
             known = [(lane, entry[0]) for lane, entry in enumerate(lanes)
-                     if entry is not None and entry[1] == self.generation]
+                     if entry is not None and entry[1] >= self.oldest]
             if known:
                 words[index] = known
         return words
@@ -231,9 +239,9 @@ class Decoder:
 
     # control events
 
-    def reset(self):
+    def reset(self, drained=False):
         self._stop()
-        self.deinterleaver.reset()
+        self.deinterleaver.reset(keep=drained)
         self.stopped_by_symbol = False
         self.enable = 1
         self.comb_policy = 0
@@ -244,6 +252,7 @@ class Decoder:
 
     def bist(self):
         self._stop()
+        self.deinterleaver.keep = False
         self.stopped_by_symbol = False
 
     def _stop(self):
@@ -370,24 +379,32 @@ def run(events, decoder=None):
     end of each epoch. progress gives the length of outputs and the running
     flag after each event, and images the deinterleaver's words of the
     running epoch at each BIST event, by event index (none while stopped).
+    An idle gap of DRAIN_CLOCKS or more drains a running decoder, and a
+    reset that follows it with no symbol in between keeps the words known.
     """
     decoder = decoder or Decoder()
     marks = []
     decoder.progress = []
     decoder.images = {}
+    drained = False
     for index, event in enumerate(events):
         kind = event[0]
         if kind == 'symbol':
             marks.append(decoder.symbol(*event[1:]))
+            drained = False
         elif kind == 'reset':
-            decoder.reset()
+            decoder.reset(drained)
+            drained = False
         elif kind == 'config':
             decoder.configure(event[1])
         elif kind == 'bist':
             # a stopped decoder may have cut its last bytes, so only a running epoch gives words
             decoder.images[index] = decoder.deinterleaver.image() if decoder.running else {}
             decoder.bist()
-        elif kind != 'idle':
+            drained = False
+        elif kind == 'idle':
+            drained |= decoder.running and event[1] >= DRAIN_CLOCKS
+        else:
             raise ValueError(f'unknown event {event!r}')
         decoder.progress.append((len(decoder.outputs), decoder.running))
     return decoder, marks

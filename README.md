@@ -201,8 +201,12 @@ sram-accesses`), so the RTL is unchanged.
 
 ## What is closed and what is open
 
-The figures here come from commit d180cf1 (runs 23 to 25); later
-commits change documents and run records only.
+The figures here come from commit d180cf1 (runs 23 to 25). Later commits
+change documents and run records, and one adds three epochs to the reset
+run (the model, its vectors and the MUTE patch's copy of the model). No
+later commit changes the RTL, the constraints or a flow script. On the
+work tree of that change, `make verify` and `make mute-bench` passed,
+and no release run was made.
 
 Closed in run 24 (release 1.3): every check of the sign-off command with
 the release bars, all twelve planted faults included, recovery and
@@ -265,6 +269,13 @@ Not done, not applicable, or noticed:
   doc/verification.rst (section Mutants and coverage) lists each with the
   runs tried and what the mutants check records for it. The catch of the
   engine 1 mutant depends on where a stop falls in the bist run.
+- A traceback byte offered at reset never shows at the east pins, because
+  the first bytes after the next start overwrite its deinterleaver lanes
+  before any byte is valid. The reset run's last session shows it: it
+  follows a reset at a drained point and a start too short to deliver a
+  byte, and reads back the earlier epoch's lanes (doc/verification.rst,
+  section Mutants and coverage). The default mutant draw does not include
+  that mutant.
 - The record (`runs/signoff.csv`) comes from a `--record` run of the
   recorded groups on run 23's candidate build, because the sign-off
   command refuses `--record` beside `--release`. Runs 24 and 25 lay
