@@ -274,3 +274,21 @@ method) at the end of detailed routing.
      - 0
      - 22,368
      - 399,620
+   * - 26
+     - release 1.3, ``make signoff`` with ``--release`` on c600247, with the reset run's read-back (SIGNOFF PASS)
+     - +0.514
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 22,368
+     - 399,620
+   * - 27
+     - release 1.3.1, ``make mute-signoff`` with ``--release`` on c600247 (SIGNOFF PASS)
+     - +0.475
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 22,368
+     - 399,620

@@ -15,6 +15,10 @@ to its south edge at identical offsets, so copies abut and chain. Five
 
 ## Release 1.3.1 (MUTE, a metal-only ECO on release 1.3)
 
+Runs 26 and 27 signed off releases 1.3 and 1.3.1 again at commit
+c600247, whose reset run reads the deinterleaver back after a reset, with
+the same layouts and figures (section What is closed and what is open).
+
 Release 1.3.1 is commit d180cf1, signed off in run 25 (record in
 runs/25-release-1.3.1.rst): **SIGNOFF PASS** with the release bars on
 `signoff/tdi_mute.toml`, 32 checks passed, `frozen` among them, with
@@ -201,12 +205,16 @@ sram-accesses`), so the RTL is unchanged.
 
 ## What is closed and what is open
 
-The figures here come from commit d180cf1 (runs 23 to 25). Later commits
-change documents and run records, and one adds three epochs to the reset
-run (the model, its vectors and the MUTE patch's copy of the model). No
-later commit changes the RTL, the constraints or a flow script. On the
-work tree of that change, `make verify` and `make mute-bench` passed,
-and no release run was made.
+The figures here come from commit d180cf1 (runs 23 to 25) unless they
+name runs 26 and 27. Commit c600247 adds three epochs to the reset run
+(the model, its vectors and the MUTE patch's copy of the model) and
+changes no RTL, constraint or flow script. Runs 26 and 27 signed off
+both releases again at c600247, from clean clones with the release bars:
+SIGNOFF PASS for each, every own check passed, and every figure equals
+runs 24 and 25 except the bench time (24.3 s and 17.0 s of simulation)
+(runs/26-reset-readback.rst). Later commits change documents and run
+records only. `.ci/run` passed on c600247 in a fresh clone with an empty
+HOME (331 s).
 
 Closed in run 24 (release 1.3): every check of the sign-off command with
 the release bars, all twelve planted faults included, recovery and
